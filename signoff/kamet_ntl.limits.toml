@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 80,000 placed cells; this is twice that, as a ceiling
-cells = 160000
+# Planned size at 20 CPorts is about 62,000 placed cells; this is twice that, as a ceiling
+cells = 125000
 
 [limits]
 ir_drop_pct = 3.0
@@ -108,3 +108,14 @@ max = 34
 [[goal]]
 figure = "bench_tx_lane_busy_pct"
 min = 95
+
+# Credit return without contention, in clk_core cycles, from the buffer read
+# that frees space to the credit word entering a transmit lane buffer
+[[goal]]
+figure = "bench_credit_return_cycles"
+max = 8
+
+# Outline frozen at RTL freeze: 493.344 x 122.04 um die, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 60208
