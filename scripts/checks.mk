@@ -25,29 +25,29 @@ EQUIV_ENV = EQUIV_TOP=$(TOP) EQUIV_RTL="$(abspath $(RTL_FILES))" EQUIV_LIBS="$(S
   EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_CLOCKS="clk_core rx_fclk0 rx_fclk1 tx_clk hk_clk" \
   EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=1800 EQUIV_THREADS=4
 
-.PHONY: eqcheck eqcheck-bad
-eqcheck: $(CHECKS)/netlist/$(EQUIV_STAGE).v $(CHECKS)/chains_$(EQUIV_STAGE).txt
+.PHONY: equivalence equivalence-bad
+equivalence: $(CHECKS)/netlist/$(EQUIV_STAGE).v $(CHECKS)/chains_$(EQUIV_STAGE).txt
 	mkdir -p $(PENDING_DIR)
-	rm -f $(PENDING_DIR)/eqcheck.txt
-	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS)/eqcheck EQUIV_NETLIST=$< $(EQUIV_RUN) 2>&1 | tee $(CHECKS)/eqcheck.log || \
-	  { echo "eqcheck  $(EQUIV_STAGE) netlist not proved equal to the RTL ($$(grep -o 'exit [0-9]*' $(CHECKS)/eqcheck.log | tail -1))$$(grep -m1 'first difference at' \
-	    $(CHECKS)/eqcheck.log | sed 's/^equivalence: /, /')" > $(PENDING_DIR)/eqcheck.txt; \
+	rm -f $(PENDING_DIR)/equivalence.txt
+	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS)/equivalence EQUIV_NETLIST=$< $(EQUIV_RUN) 2>&1 | tee $(CHECKS)/equivalence.log || \
+	  { echo "equivalence  $(EQUIV_STAGE) netlist not proved equal to the RTL ($$(grep -o 'exit [0-9]*' $(CHECKS)/equivalence.log | tail -1))$$(grep -m1 'first difference at' \
+	    $(CHECKS)/equivalence.log | sed 's/^equivalence: /, /')" > $(PENDING_DIR)/equivalence.txt; \
 	    cat $(PENDING_DIR)/*.txt > $(CHECKS)/pending_rows.txt; exit 1; }
 
 # The check must fail on a netlist in which one register takes the wrong
 # next state. It is shown on the placed netlist, which must first prove equal
 # as it stands, so that the edit is the only difference.
 EQUIV_BAD_STAGE ?= 3_place
-eqcheck-bad: $(CHECKS)/netlist/$(EQUIV_BAD_STAGE).v $(RESULTS)/$(EQUIV_BAD_STAGE).odb
-	mkdir -p $(CHECKS)/eqcheck_bad
-	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS)/eqcheck_bad/good EQUIV_NETLIST=$< $(EQUIV_RUN) > $(CHECKS)/eqcheck_bad_good.log 2>&1
-	grep -F "equivalence: PASS" $(CHECKS)/eqcheck_bad_good.log
-	NETLIST_ODB=$(RESULTS)/$(EQUIV_BAD_STAGE).odb NETLIST_OUT=$(CHECKS)/eqcheck_bad/netlist.v NETLIST_EDIT=tests/cases/netlist_wrong_register.tcl \
-	  $(PNR_RUN) scripts/write_netlist.tcl > $(CHECKS)/eqcheck_bad/netlist.log 2>&1
-	! $(EQUIV_ENV) EQUIV_DIR=$(CHECKS)/eqcheck_bad/run EQUIV_NETLIST=$(CHECKS)/eqcheck_bad/netlist.v \
-	  $(EQUIV_RUN) > $(CHECKS)/eqcheck_bad.log 2>&1
-	grep -F "equivalence: FAIL, exit 1" $(CHECKS)/eqcheck_bad.log
-	@echo "eqcheck-bad: the check failed on the netlist with a wrong register, as it must"
+equivalence-bad: $(CHECKS)/netlist/$(EQUIV_BAD_STAGE).v $(RESULTS)/$(EQUIV_BAD_STAGE).odb
+	mkdir -p $(CHECKS)/equivalence_bad
+	$(EQUIV_ENV) EQUIV_DIR=$(CHECKS)/equivalence_bad/good EQUIV_NETLIST=$< $(EQUIV_RUN) > $(CHECKS)/equivalence_bad_good.log 2>&1
+	grep -F "equivalence: PASS" $(CHECKS)/equivalence_bad_good.log
+	NETLIST_ODB=$(RESULTS)/$(EQUIV_BAD_STAGE).odb NETLIST_OUT=$(CHECKS)/equivalence_bad/netlist.v NETLIST_EDIT=tests/cases/netlist_wrong_register.tcl \
+	  $(PNR_RUN) scripts/write_netlist.tcl > $(CHECKS)/equivalence_bad/netlist.log 2>&1
+	! $(EQUIV_ENV) EQUIV_DIR=$(CHECKS)/equivalence_bad/run EQUIV_NETLIST=$(CHECKS)/equivalence_bad/netlist.v \
+	  $(EQUIV_RUN) > $(CHECKS)/equivalence_bad.log 2>&1
+	grep -F "equivalence: FAIL, exit 1" $(CHECKS)/equivalence_bad.log
+	@echo "equivalence-bad: the check failed on the netlist with a wrong register, as it must"
 
 # Kit cell models for the gate-level runs
 FINAL_STAGE ?= 6_final
@@ -172,7 +172,7 @@ own-checks:
 	if [ $$status -ne 0 ]; then echo "own-checks: misses in $(CHECKS)/pending_rows.txt"; cat $(CHECKS)/pending_rows.txt; fi; \
 	exit $$status
 
-checks-bad: rx-spread-bad tx-skew-bad clock-insertion-bad cell-share-bad reset-x-bad scan-shift-bad eqcheck-bad
+checks-bad: rx-spread-bad tx-skew-bad clock-insertion-bad cell-share-bad reset-x-bad scan-shift-bad equivalence-bad
 
 # Continuous integration proves the last netlist of its flow
-ci: eqcheck eqcheck-bad
+ci: equivalence equivalence-bad

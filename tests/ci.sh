@@ -33,7 +33,7 @@ step bench signoff run signoff/kamet_ntl.toml --only lock,design,bench,coverage,
 step flow make ci-flow
 
 # Prove the flow's last netlist equal to the RTL, and see the proof fail on a wrong netlist
-step eqcheck make eqcheck eqcheck-bad
+step equivalence make equivalence equivalence-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
