@@ -1,0 +1,78 @@
+# Hand-off views
+
+# Hand-off views from the final routed results, which this target never
+# rebuilds
+HANDOFF   := $(CURDIR)/build/handoff
+FINAL_ODB := $(RESULTS)/6_final.odb
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func scan_shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kamet_ntl,.gds .lef .v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kamet_ntl_$(corner).lib $(HANDOFF)/kamet_ntl_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/kamet_ntl_$(mode).sdc)
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def:
+	@echo "handoff: $@ is missing, run make finish first"; exit 1
+
+$(HANDOFF)/kamet_ntl.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/kamet_ntl.lef $(HANDOFF)/kamet_ntl.v &: $(FINAL_ODB) flow/handoff.tcl
+	mkdir -p $(HANDOFF)
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/abstract.log
+
+# Mode constraints, written plain from the routed design at the slow corner
+$(HANDOFF)/kamet_ntl_%.sdc: constraints/kamet_ntl_%.sdc $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl $(FINAL_ODB)
+	mkdir -p $(HANDOFF)
+	HANDOFF_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" HANDOFF_ODB=$(FINAL_ODB) \
+	  HANDOFF_MODE_SDC=$(CURDIR)/$< HANDOFF_SDC=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/sdc_$*.log
+	$(call no_sdc_misses,$(HANDOFF)/sdc_$*.log)
+
+# The timing views are written from the functional constraints without
+# their input drivers, because the model would count the driver into
+# every arc. Each corner gets a session of its own, so that no view takes
+# another corner's clock-to-output.
+VIEW_SDC_DIR := $(HANDOFF)/view_constraints
+$(VIEW_SDC_DIR)/kamet_ntl_func.sdc: $(wildcard constraints/*.sdc)
+	rm -rf $(VIEW_SDC_DIR)
+	mkdir -p $(VIEW_SDC_DIR)
+	for file in constraints/*.sdc; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEW_SDC_DIR)/$$(basename $$file); done
+	! grep -n set_driving_cell $(VIEW_SDC_DIR)/*.sdc
+
+$(HANDOFF)/kamet_ntl_%.lib $(HANDOFF)/kamet_ntl_%.spef: $(FINAL_ODB) $(VIEW_SDC_DIR)/kamet_ntl_func.sdc flow/timing_view.tcl flow/set_rc.tcl
+	VIEW_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" VIEW_CORNER=$* HANDOFF_ODB=$(FINAL_ODB) \
+	  VIEW_SDC=$(VIEW_SDC_DIR)/kamet_ntl_func.sdc VIEW_RC=$(CURDIR)/flow/set_rc.tcl \
+	  VIEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_SPEF=$(HANDOFF)/kamet_ntl_$*.spef VIEW_LIB=$(HANDOFF)/kamet_ntl_$*.lib \
+	  $(PNR_RUN) flow/timing_view.tcl 2>&1 | tee $(HANDOFF)/view_$*.log
+	$(call no_sdc_misses,$(HANDOFF)/view_$*.log)
+
+# Read every view back against the final DEF and netlist
+HANDOFF_CHECK_ENV = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
+  CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CHECK_RUN="$(PNR_RUN)"
+
+handoff-check: $(RESULTS)/6_final.def
+	mkdir -p $(HANDOFF)/check
+	$(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(HANDOFF)/check \
+	  $(PNR_RUN) flow/handoff_check.tcl 2>&1 | tee $(HANDOFF)/check/handoff_check.log
+
+# The checks must fail on views whose fast model is the slow one and whose
+# slow parasitics lack a net
+HANDOFF_BAD := $(HANDOFF)/bad
+.PHONY: check-handoff-bad
+check-handoff-bad: $(HANDOFF_VIEWS) $(RESULTS)/6_final.def
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/check
+	ln -s $(HANDOFF)/kamet_ntl.lef $(HANDOFF)/kamet_ntl.v $(HANDOFF)/kamet_ntl_SS.lib $(HANDOFF)/kamet_ntl_FF.spef $(HANDOFF_BAD)/
+	sed 's/^library (kamet_ntl_SS)/library (kamet_ntl_FF)/' $(HANDOFF)/kamet_ntl_SS.lib > $(HANDOFF_BAD)/kamet_ntl_FF.lib
+	awk '/^\*D_NET \*1 /{skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' $(HANDOFF)/kamet_ntl_SS.spef > $(HANDOFF_BAD)/kamet_ntl_SS.spef
+	! $(HANDOFF_CHECK_ENV) HANDOFF_CORNERS="SS FF" HANDOFF_DIR=$(HANDOFF_BAD) CHECK_DIR=$(HANDOFF_BAD)/check \
+	  $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_BAD)/check/handoff_check.log 2>&1
+	grep -F "FAIL FF clock-to-output of clk_core" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -F "FAIL SS SPEF lacks 1 nets of the netlist" $(HANDOFF_BAD)/check/handoff_check.log
+	@echo "check-handoff-bad: the view checks failed on the bad views, as they must"
