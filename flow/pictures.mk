@@ -1,8 +1,9 @@
 # Layout pictures
 
-# Picture of the final layout
+# Floorplan by unit, drawn from the final DEF with KLayout's Python module
 LAYOUT_IMAGE ?= doc/layout.png
+IMAGE_LEFS = $(foreach lef,$(FLOORPLAN_LEFS),--lef $(lef))
+
 .PHONY: layout-image
-layout-image:
-	IMAGE_LEFS="$(FLOORPLAN_LEFS)" IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$(LAYOUT_IMAGE) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl
+layout-image: $(RESULTS)/6_final.def
+	python3 flow/floorplan_image.py --def $< $(IMAGE_LEFS) $(LAYOUT_IMAGE)
