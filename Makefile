@@ -22,7 +22,10 @@ SDC_DIR   := /opt/signoff
 
 # Leave NUM_CPORTS empty to build the RTL default
 NUM_CPORTS ?=
-THREADS    ?= 8
+
+# Results repeat exactly only at one thread count, so the environment can't
+# change it. Give THREADS on make's command line for a trial run.
+THREADS := 8
 
 # Cells in three threshold voltages, at the slow, fast and typical corners
 VTS := RVT LVT SLVT
@@ -117,7 +120,7 @@ $(ROUTED_ODB): $(RESULTS)/1_2_yosys.v
 
 ECO_ENV = SLOW_ECO_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_ECO_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
   ECO_INPUT=$(ECO_ODB) ECO_OUTPUT=$(ECO_ODB) ECO_RC=$(CURDIR)/flow/set_rc.tcl \
-  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_REPORTS=$(REPORTS) \
+  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_REPORTS=$(REPORTS) ECO_THREADS=$(THREADS) \
   ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
   FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))"
 

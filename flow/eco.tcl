@@ -1,6 +1,7 @@
 # Routed design ECO
 
 # Load the routed design at both corners
+set_thread_count $::env(ECO_THREADS)
 define_corners slow fast
 foreach library $::env(SLOW_ECO_LIBS) {
     read_liberty -corner slow $library
