@@ -37,20 +37,19 @@ set_input_delay -clock rx_fclk1 -max 1071.7 [get_ports {rx1_data* rx1_ctrl*}]
 set_input_delay -clock rx_fclk1 -min 300 [get_ports {rx1_data* rx1_ctrl*}]
 
 # Transmit lanes
-# Data must change within 70 ps of the forwarded clock's rising edge at the
-# pins, so the latest change is 70 ps after that edge (-max -70) and the
-# earliest 70 ps before it (-min 70).
-set_output_delay -clock tx_fclk0 -max -70 [get_ports {tx0_data* tx0_ctrl*}]
-set_output_delay -clock tx_fclk0 -min 70 [get_ports {tx0_data* tx0_ctrl*}]
-set_output_delay -clock tx_fclk1 -max -70 [get_ports {tx1_data* tx1_ctrl*}]
-set_output_delay -clock tx_fclk1 -min 70 [get_ports {tx1_data* tx1_ctrl*}]
-
-# Check lane data against the forwarded clock edge that launches it, not the
-# next one, because the window is centred on that edge and the neighbour
-# captures on the falling edge between.
-set_multicycle_path -setup 0 -to [get_ports {tx0_* tx1_*}]
-# Move the hold check onto the same launching edge to close the window.
-set_multicycle_path -hold -1 -to [get_ports {tx0_* tx1_*}]
+# The neighbour captures on the falling edge of the forwarded clock, and data
+# must change within 70 ps of its rising edge at the pins. Against the fall
+# that follows the launch, the latest change comes half a period less 70 ps
+# ahead of it (-max). Against the fall before, the earliest comes half a
+# period less 70 ps after it (-min). That checks the window on the launching
+# edge with no exception.
+set tx_half_period [expr {[get_property [get_clocks tx_fclk0] period] / 2.0}]
+set tx_window 70
+foreach lane {0 1} {
+    set lane_outputs [get_ports "tx${lane}_data* tx${lane}_ctrl*"]
+    set_output_delay -clock tx_fclk$lane -clock_fall -max [expr {$tx_half_period - $tx_window}] $lane_outputs
+    set_output_delay -clock tx_fclk$lane -clock_fall -min [expr {$tx_window - $tx_half_period}] $lane_outputs
+}
 
 # Scan ports at 40% of their chain clock
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core rx_fclk0 rx_fclk1 tx_clk hk_clk}
