@@ -235,10 +235,13 @@ raw reset                    the reset port into its domain's synchronizer
 
 All crossing paths and raw reset paths are bounded by
 ``set_max_delay -ignore_clock_latency`` of at most 847 ps, with
-``set_false_path -hold``. Besides these, only the transmit lane outputs
-carry an exception, a multicycle setting that checks each data change
-against the forwarded clock edge that launches it. Each exception
-carries its written reason in the constraints.
+``set_false_path -hold``. No other path carries an exception, and each
+exception carries its written reason in the constraints. The transmit
+lane outputs are constrained against the falling edge of their
+forwarded clock, on which the neighbour captures. Their output delays
+are half a period less 70 ps (-max) and 70 ps less half a period
+(-min), which places the window of 70 ps on either side of the rising
+edge that launches the data.
 
 The launch pacer reads both launch FIFOs with one read enable, asserted
 only when both hold an entry at the start of a word, so the two halves

@@ -14,10 +14,9 @@ module kamet_forward_check (
 
   import kamet_ntl_pkg::*;
 
-  // The lane outputs are timed against their forwarded clocks with a setup
-  // multicycle of 0 and a hold multicycle of -1, so they may only change in
-  // the time step of a rising forwarded clock edge. In zero-delay simulation
-  // the launch flops update in that same time step.
+  // The lane outputs are timed within 70 ps of their forwarded clock's
+  // rising edge, so they may only change in the time step of that edge. In
+  // zero-delay simulation the launch flops update in that same time step.
   realtime rise_time[2] = '{default: -1.0};
   realtime change_time[2] = '{default: -1.0};
   bit started[2] = '{default: 1'b0};
