@@ -6,7 +6,7 @@ HANDOFF   := $(CURDIR)/build/handoff
 FINAL_ODB := $(RESULTS)/6_final.odb
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func scan_shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kamet_ntl,.gds .lef .v) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kamet_ntl,.gds .lef .v _supply_straps.txt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kamet_ntl_$(corner).lib $(HANDOFF)/kamet_ntl_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/kamet_ntl_$(mode).sdc)
 
@@ -14,14 +14,15 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kamet_ntl,.gds .lef .v) \
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def:
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef:
 	@echo "handoff: $@ is missing, run make finish first"; exit 1
 
 $(HANDOFF)/kamet_ntl.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/kamet_ntl.lef $(HANDOFF)/kamet_ntl.v &: $(FINAL_ODB) flow/handoff.tcl
+# Abstract with the supply pins and strap table, and the netlist
+$(HANDOFF)/kamet_ntl.lef $(HANDOFF)/kamet_ntl_supply_straps.txt $(HANDOFF)/kamet_ntl.v &: $(FINAL_ODB) flow/handoff.tcl
 	mkdir -p $(HANDOFF)
 	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/abstract.log
 
@@ -61,18 +62,23 @@ handoff-check: $(RESULTS)/6_final.def
 	$(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(HANDOFF)/check \
 	  $(PNR_RUN) flow/handoff_check.tcl 2>&1 | tee $(HANDOFF)/check/handoff_check.log
 
-# The checks must fail on views whose fast model is the slow one and whose
-# slow parasitics lack a net
+# The checks must fail on views whose fast model is the slow one, whose
+# slow parasitics lack a net and whose abstract has no supply pins
 HANDOFF_BAD := $(HANDOFF)/bad
 .PHONY: check-handoff-bad
 check-handoff-bad: $(HANDOFF_VIEWS) $(RESULTS)/6_final.def
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/check
-	ln -s $(HANDOFF)/kamet_ntl.lef $(HANDOFF)/kamet_ntl.v $(HANDOFF)/kamet_ntl_SS.lib $(HANDOFF)/kamet_ntl_FF.spef $(HANDOFF_BAD)/
+	ln -s $(HANDOFF)/kamet_ntl.v $(HANDOFF)/kamet_ntl_SS.lib $(HANDOFF)/kamet_ntl_FF.spef $(HANDOFF)/kamet_ntl_supply_straps.txt \
+	  $(HANDOFF)/kamet_ntl_scan_shift.sdc $(HANDOFF)/kamet_ntl_func.sdc $(HANDOFF_BAD)/
 	sed 's/^library (kamet_ntl_SS)/library (kamet_ntl_FF)/' $(HANDOFF)/kamet_ntl_SS.lib > $(HANDOFF_BAD)/kamet_ntl_FF.lib
 	awk '/^\*D_NET \*1 /{skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' $(HANDOFF)/kamet_ntl_SS.spef > $(HANDOFF_BAD)/kamet_ntl_SS.spef
+	awk '/^  PIN /{held = 1; block = ""} held {block = block $$0 "\n"; if (/^  END /) {held = 0; if (block !~ /USE (POWER|GROUND)/) printf "%s", block}; next} {print}' \
+	  $(HANDOFF)/kamet_ntl.lef > $(HANDOFF_BAD)/kamet_ntl.lef
 	! $(HANDOFF_CHECK_ENV) HANDOFF_CORNERS="SS FF" HANDOFF_DIR=$(HANDOFF_BAD) CHECK_DIR=$(HANDOFF_BAD)/check \
 	  $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_BAD)/check/handoff_check.log 2>&1
 	grep -F "FAIL FF clock-to-output of clk_core" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL SS SPEF lacks 1 nets of the netlist" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -F "FAIL LEF has no supply pin VDD" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -F "FAIL LEF has no supply pin VSS" $(HANDOFF_BAD)/check/handoff_check.log
 	@echo "check-handoff-bad: the view checks failed on the bad views, as they must"

@@ -3,24 +3,67 @@
 set handoff_dir $::env(HANDOFF_DIR)
 set failures {}
 
-# Read the outline and pin count of the final DEF
+# Give a box of the LEF in microns, as the DEF's straps are given
+proc rect_um {box} {
+    global units
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $units}]}]
+}
+
+# Read the outline, the pins, the supply straps and the layers of the
+# signal wires from the final DEF
 puts "check: final DEF"
 set stream [open $::env(HANDOFF_DEF)]
-set def_pins -1
+set section ""
+set def_signal_pins 0
+set def_supply_pins 0
+set def_straps {}
+set def_wire_layers {}
 while {[gets $stream line] >= 0} {
-    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+    if {[regexp {^(PINS|SPECIALNETS|NETS) \d+ ;} $line -> section]} {
         continue
     }
-    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
-        set def_width [expr {double($x1 - $x0) / $def_units}]
-        set def_height [expr {double($y1 - $y0) / $def_units}]
+    if {[regexp {^END (PINS|SPECIALNETS|NETS)} $line]} {
+        set section ""
+        continue
     }
-    if {[regexp {^PINS (\d+)} $line -> def_pins]} {
-        break
+    if {$section eq ""} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+            continue
+        }
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+            set def_width [expr {double($x1 - $x0) / $def_units}]
+            set def_height [expr {double($y1 - $y0) / $def_units}]
+        }
+    } elseif {$section eq "PINS"} {
+        if {[regexp {^\s*- \S+ .*\+ USE (\w+)} $line -> use]} {
+            if {$use in {POWER GROUND}} {
+                incr def_supply_pins
+            } else {
+                incr def_signal_pins
+            }
+        }
+    } elseif {$section eq "SPECIALNETS"} {
+        regexp {^\s*- (\S+)} $line -> special_net
+        if {[regexp {(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)} $line -> layer width x0 y0 x1 y1]} {
+            # Stripes are paths along their centre line, without extension
+            set half [expr {$width / 2.0}]
+            set x1 [expr {$x1 eq "*" ? $x0 : $x1}]
+            set y1 [expr {$y1 eq "*" ? $y0 : $y1}]
+            if {$x0 == $x1} {
+                set rect [list [expr {$x0 - $half}] [expr {min($y0, $y1)}] [expr {$x0 + $half}] [expr {max($y0, $y1)}]]
+            } else {
+                set rect [list [expr {min($x0, $x1)}] [expr {$y0 - $half}] [expr {max($x0, $x1)}] [expr {$y0 + $half}]]
+            }
+            dict lappend def_straps "$layer $special_net" [lmap value $rect {format %.3f [expr {double($value) / $def_units}]}]
+        }
+    } elseif {[regexp {(?:ROUTED|NEW|FIXED|COVER) (\S+) \(} $line -> layer]} {
+        dict set def_wire_layers $layer 1
     }
 }
 close $stream
-puts "check: DEF die $def_width x $def_height um, $def_pins pins"
+set def_wire_layers [lsort [dict keys $def_wire_layers]]
+puts "check: DEF die $def_width x $def_height um, $def_signal_pins signal and $def_supply_pins supply pins"
+puts "check: DEF signal wires on [join $def_wire_layers { }]"
 
 # Read the abstract back and compare
 puts "check: abstract LEF"
@@ -33,30 +76,106 @@ if {$master eq "NULL"} {
     set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set width [expr {double([$master getWidth]) / $units}]
     set height [expr {double([$master getHeight]) / $units}]
+    set die_rect [list 0.000 0.000 [format %.3f $width] [format %.3f $height]]
+
+    # Collect the supply pins with their shapes, and count the signal pins
     set supplies {}
+    set signal_pins 0
     foreach term [$master getMTerms] {
-        if {[$term getSigType] in {POWER GROUND}} {
-            set layers [lsort -unique [lmap box [[lindex [$term getMPins] 0] getGeometry] {[$box getTechLayer] getName}]]
-            lappend supplies "[$term getName] on [join $layers {, }]"
+        if {[$term getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+            continue
         }
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                dict lappend supplies "[[$box getTechLayer] getName] [$term getName]" [rect_um $box]
+            }
+        }
+        puts "check: LEF supply pin [$term getName], [$term getSigType]"
     }
-    set blocked [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
-    set pin_count [llength [$master getMTerms]]
-    puts "check: LEF size $width x $height um, $pin_count pins, supplies [join $supplies {; }]"
-    puts "check: LEF obstructions on [join $blocked { }]"
+
+    # Collect the obstructions by layer
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        dict lappend obstructions [[$box getTechLayer] getName] [rect_um $box]
+    }
+    puts "check: LEF size $width x $height um, $signal_pins signal pins"
     if {abs($width - $def_width) > 1e-6 || abs($height - $def_height) > 1e-6} {
         lappend failures "LEF size $width x $height um differs from the DEF die $def_width x $def_height um"
     }
-    if {$pin_count != $def_pins} {
-        lappend failures "LEF has $pin_count pins, the DEF $def_pins"
+    if {$signal_pins != $def_signal_pins} {
+        lappend failures "LEF has $signal_pins signal pins, the DEF $def_signal_pins"
     }
-    if {[llength $supplies] != 2} {
-        lappend failures "LEF has [llength $supplies] supply pins, not VDD and VSS"
-    }
-    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-        if {$layer ni $blocked} {
-            lappend failures "LEF has no obstruction on $layer"
+
+    # The signal layers must be blocked over the whole die
+    set whole_layers {}
+    dict for {layer rects} $obstructions {
+        if {$die_rect in $rects} {
+            lappend whole_layers $layer
         }
+    }
+    puts "check: LEF blocks the whole die on [join $whole_layers { }]"
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        if {$layer ni $whole_layers} {
+            lappend failures "LEF leaves $layer open, which carries the block's signal wires"
+        }
+    }
+    foreach layer $def_wire_layers {
+        if {$layer ni $whole_layers} {
+            lappend failures "the DEF has signal wires on $layer, which the LEF leaves open"
+        }
+    }
+
+    # Every shape on a layer left open must be one of the DEF's supply straps
+    dict for {layer rects} $obstructions {
+        if {$layer in $whole_layers} {
+            continue
+        }
+        set straps {}
+        dict for {key strap_rects} $def_straps {
+            if {[lindex $key 0] eq $layer} {
+                lappend straps {*}$strap_rects
+            }
+        }
+        set unknown {}
+        foreach rect $rects {
+            if {$rect ni $straps} {
+                lappend unknown $rect
+            }
+        }
+        puts "check: LEF blocks [llength $rects] shapes on $layer, [llength $unknown] of them no supply strap of the DEF"
+        if {[llength $unknown]} {
+            lappend failures "LEF blocks $layer with [llength $unknown] shapes that are no supply strap, such as [lindex $unknown 0]"
+        }
+        if {[llength $straps] != [llength [lsort -unique $rects]]} {
+            lappend failures "LEF blocks [llength [lsort -unique $rects]] straps on $layer, the DEF has [llength $straps]"
+        }
+    }
+
+    # The supply pins must be the straps of their net on the highest strap layer
+    set pin_layers [lsort -unique [lmap key [dict keys $supplies] {lindex $key 0}]]
+    set strap_layers [lsort -unique [lmap key [dict keys $def_straps] {lindex $key 0}]]
+    set top_layer ""
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+        if {[$layer getName] in $strap_layers} {
+            set top_layer [$layer getName]
+        }
+    }
+    foreach net {VDD VSS} {
+        set key "$top_layer $net"
+        if {![dict exists $supplies $key]} {
+            lappend failures "LEF has no supply pin $net on $top_layer"
+            continue
+        }
+        set pin_rects [lsort [dict get $supplies $key]]
+        set strap_rects [expr {[dict exists $def_straps $key] ? [lsort [dict get $def_straps $key]] : {}}]
+        puts "check: LEF pin $net has [llength $pin_rects] shapes on $top_layer, the DEF [llength $strap_rects] straps"
+        if {$pin_rects ne $strap_rects} {
+            lappend failures "LEF pin $net on $top_layer differs from the DEF straps ([llength $pin_rects] shapes against [llength $strap_rects])"
+        }
+    }
+    if {[llength $pin_layers] > 1 || ([llength $pin_layers] == 1 && $pin_layers ne $top_layer)} {
+        lappend failures "LEF supply pins lie on [join $pin_layers { }], not on $top_layer alone"
     }
 }
 
