@@ -9,9 +9,10 @@ HANDOFF_MODES   := func scan_shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kamet_ntl,.gds .lef .v _supply_straps.txt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/kamet_ntl_$(corner).lib $(HANDOFF)/kamet_ntl_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/kamet_ntl_$(mode).sdc)
+LANE_REPORTS := $(foreach check,rx_spread tx_skew,$(foreach lane,0 1,$(HANDOFF)/kamet_ntl_$(check)_lane$(lane).rpt))
 
 .PHONY: handoff handoff-check
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(LANE_REPORTS)
 	$(MAKE) --no-print-directory handoff-check
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef:
@@ -53,6 +54,15 @@ $(HANDOFF)/kamet_ntl_%.lib $(HANDOFF)/kamet_ntl_%.spef: $(FINAL_ODB) $(VIEW_SDC_
 	  $(PNR_RUN) flow/timing_view.tcl 2>&1 | tee $(HANDOFF)/view_$*.log
 	$(call no_sdc_misses,$(HANDOFF)/view_$*.log)
 
+# Lane reports from the project's own spread and skew checks, on the same
+# layout, parasitics and constraints, one file a lane. A lane that misses
+# its limit stops the target, and its report keeps the verdict for the
+# read-back.
+$(HANDOFF)/kamet_ntl_%_lane0.rpt $(HANDOFF)/kamet_ntl_%_lane1.rpt: scripts/%.tcl scripts/timing_setup.tcl $(wildcard constraints/*.sdc) \
+  $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/$(FINAL_STAGE).spef
+	mkdir -p $(HANDOFF)
+	$(MEASURE_ENV) CHECK_REPORT=$(HANDOFF)/kamet_ntl_$*_lane%d.rpt $(PNR_RUN) scripts/$*.tcl 2>&1 | tee $(HANDOFF)/$*.log
+
 # Read every view back against the final DEF and netlist
 HANDOFF_CHECK_ENV = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
   CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CHECK_RUN="$(PNR_RUN)"
@@ -63,22 +73,27 @@ handoff-check: $(RESULTS)/6_final.def
 	  $(PNR_RUN) flow/handoff_check.tcl 2>&1 | tee $(HANDOFF)/check/handoff_check.log
 
 # The checks must fail on views whose fast model is the slow one, whose
-# slow parasitics lack a net and whose abstract has no supply pins
+# slow parasitics lack a net, whose abstract has no supply pins, on a
+# transmit lane with one slow pin
 HANDOFF_BAD := $(HANDOFF)/bad
 .PHONY: check-handoff-bad
-check-handoff-bad: $(HANDOFF_VIEWS) $(RESULTS)/6_final.def
+check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(RESULTS)/6_final.def
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/check
 	ln -s $(HANDOFF)/kamet_ntl.v $(HANDOFF)/kamet_ntl_SS.lib $(HANDOFF)/kamet_ntl_FF.spef $(HANDOFF)/kamet_ntl_supply_straps.txt \
-	  $(HANDOFF)/kamet_ntl_scan_shift.sdc $(HANDOFF)/kamet_ntl_func.sdc $(HANDOFF_BAD)/
+	  $(HANDOFF)/kamet_ntl_scan_shift.sdc $(HANDOFF)/kamet_ntl_rx_spread_lane0.rpt $(HANDOFF)/kamet_ntl_rx_spread_lane1.rpt \
+	  $(HANDOFF)/kamet_ntl_func.sdc $(HANDOFF_BAD)/
 	sed 's/^library (kamet_ntl_SS)/library (kamet_ntl_FF)/' $(HANDOFF)/kamet_ntl_SS.lib > $(HANDOFF_BAD)/kamet_ntl_FF.lib
 	awk '/^\*D_NET \*1 /{skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' $(HANDOFF)/kamet_ntl_SS.spef > $(HANDOFF_BAD)/kamet_ntl_SS.spef
 	awk '/^  PIN /{held = 1; block = ""} held {block = block $$0 "\n"; if (/^  END /) {held = 0; if (block !~ /USE (POWER|GROUND)/) printf "%s", block}; next} {print}' \
 	  $(HANDOFF)/kamet_ntl.lef > $(HANDOFF_BAD)/kamet_ntl.lef
+	! $(MEASURE_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/tx_slow_pin.tcl CHECK_REPORT=$(HANDOFF_BAD)/kamet_ntl_tx_skew_lane%d.rpt \
+	  $(PNR_RUN) scripts/tx_skew.tcl > $(HANDOFF_BAD)/tx_skew.log 2>&1
 	! $(HANDOFF_CHECK_ENV) HANDOFF_CORNERS="SS FF" HANDOFF_DIR=$(HANDOFF_BAD) CHECK_DIR=$(HANDOFF_BAD)/check \
 	  $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_BAD)/check/handoff_check.log 2>&1
 	grep -F "FAIL FF clock-to-output of clk_core" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL SS SPEF lacks 1 nets of the netlist" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL LEF has no supply pin VDD" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL LEF has no supply pin VSS" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -F "FAIL kamet_ntl_tx_skew_lane0.rpt gives Result: FAIL" $(HANDOFF_BAD)/check/handoff_check.log
 	@echo "check-handoff-bad: the view checks failed on the bad views, as they must"

@@ -179,6 +179,22 @@ if {$master eq "NULL"} {
     }
 }
 
+# Every lane report must be there with a passing verdict
+foreach report {rx_spread_lane0 rx_spread_lane1 tx_skew_lane0 tx_skew_lane1} {
+    set report_file [file join $handoff_dir kamet_ntl_$report.rpt]
+    if {![file exists $report_file]} {
+        lappend failures "the lane report kamet_ntl_$report.rpt is missing"
+        continue
+    }
+    set stream [open $report_file]
+    set verdict [lsearch -inline -regexp [split [read $stream] "\n"] {^Result: }]
+    close $stream
+    puts "check: kamet_ntl_$report.rpt $verdict"
+    if {![string match "Result: PASS*" $verdict]} {
+        lappend failures "kamet_ntl_$report.rpt gives [expr {$verdict eq {} ? {no result} : $verdict}]"
+    }
+}
+
 # Collect the nets of the netlist, bus ports bit by bit
 puts "check: netlist nets"
 set netlist_nets {}
