@@ -28,12 +28,16 @@ $(HANDOFF)/kamet_ntl.lef $(HANDOFF)/kamet_ntl_supply_straps.txt $(HANDOFF)/kamet
 	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/abstract.log
 
 # Mode constraints, written plain from the routed design at the slow corner
+# and read back alone in a session of their own
 $(HANDOFF)/kamet_ntl_%.sdc: constraints/kamet_ntl_%.sdc $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl $(FINAL_ODB)
 	mkdir -p $(HANDOFF)
 	HANDOFF_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" HANDOFF_ODB=$(FINAL_ODB) \
 	  HANDOFF_MODE_SDC=$(CURDIR)/$< HANDOFF_SDC=$@ \
 	  $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/sdc_$*.log
 	$(call no_sdc_misses,$(HANDOFF)/sdc_$*.log)
+	HANDOFF_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SDC_READ=$@ \
+	  $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/sdc_$*_read.log && \
+	  $(call no_sdc_misses,$(HANDOFF)/sdc_$*_read.log) || { rm -f $@; exit 1; }
 
 # The timing views are written from the functional constraints without
 # their input drivers, because the model would count the driver into
@@ -73,20 +77,21 @@ handoff-check: $(RESULTS)/6_final.def
 	  $(PNR_RUN) flow/handoff_check.tcl 2>&1 | tee $(HANDOFF)/check/handoff_check.log
 
 # The checks must fail on views whose fast model is the slow one, whose
-# slow parasitics lack a net, whose abstract has no supply pins, on a
-# transmit lane with one slow pin
+# slow parasitics lack a net, whose abstract has no supply pins, whose
+# functional constraints source a file of this machine, on a transmit lane
+# with one slow pin
 HANDOFF_BAD := $(HANDOFF)/bad
 .PHONY: check-handoff-bad
 check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(RESULTS)/6_final.def
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/check
 	ln -s $(HANDOFF)/kamet_ntl.v $(HANDOFF)/kamet_ntl_SS.lib $(HANDOFF)/kamet_ntl_FF.spef $(HANDOFF)/kamet_ntl_supply_straps.txt \
-	  $(HANDOFF)/kamet_ntl_scan_shift.sdc $(HANDOFF)/kamet_ntl_rx_spread_lane0.rpt $(HANDOFF)/kamet_ntl_rx_spread_lane1.rpt \
-	  $(HANDOFF)/kamet_ntl_func.sdc $(HANDOFF_BAD)/
+	  $(HANDOFF)/kamet_ntl_scan_shift.sdc $(HANDOFF)/kamet_ntl_rx_spread_lane0.rpt $(HANDOFF)/kamet_ntl_rx_spread_lane1.rpt $(HANDOFF_BAD)/
 	sed 's/^library (kamet_ntl_SS)/library (kamet_ntl_FF)/' $(HANDOFF)/kamet_ntl_SS.lib > $(HANDOFF_BAD)/kamet_ntl_FF.lib
 	awk '/^\*D_NET \*1 /{skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' $(HANDOFF)/kamet_ntl_SS.spef > $(HANDOFF_BAD)/kamet_ntl_SS.spef
 	awk '/^  PIN /{held = 1; block = ""} held {block = block $$0 "\n"; if (/^  END /) {held = 0; if (block !~ /USE (POWER|GROUND)/) printf "%s", block}; next} {print}' \
 	  $(HANDOFF)/kamet_ntl.lef > $(HANDOFF_BAD)/kamet_ntl.lef
+	cat $(HANDOFF)/kamet_ntl_func.sdc tests/cases/sdc_machine_paths.sdc > $(HANDOFF_BAD)/kamet_ntl_func.sdc
 	! $(MEASURE_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/tx_slow_pin.tcl CHECK_REPORT=$(HANDOFF_BAD)/kamet_ntl_tx_skew_lane%d.rpt \
 	  $(PNR_RUN) scripts/tx_skew.tcl > $(HANDOFF_BAD)/tx_skew.log 2>&1
 	! $(HANDOFF_CHECK_ENV) HANDOFF_CORNERS="SS FF" HANDOFF_DIR=$(HANDOFF_BAD) CHECK_DIR=$(HANDOFF_BAD)/check \
@@ -95,5 +100,6 @@ check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(RESULTS)/6_final.def
 	grep -F "FAIL SS SPEF lacks 1 nets of the netlist" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL LEF has no supply pin VDD" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL LEF has no supply pin VSS" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -E "FAIL kamet_ntl_func.sdc line [0-9]+ needs this machine \(source" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL kamet_ntl_tx_skew_lane0.rpt gives Result: FAIL" $(HANDOFF_BAD)/check/handoff_check.log
 	@echo "check-handoff-bad: the view checks failed on the bad views, as they must"

@@ -179,6 +179,25 @@ if {$master eq "NULL"} {
     }
 }
 
+# Both mode constraints must read without this machine's files
+foreach mode {func scan_shift} {
+    set sdc_file [file join $handoff_dir kamet_ntl_$mode.sdc]
+    set stream [open $sdc_file]
+    set number 0
+    set hits 0
+    while {[gets $stream line] >= 0} {
+        incr number
+        if {[regexp {(/opt/|/work/|/var/|/tmp/|\$::env|\$env\(|^\s*source\M)} $line -> match]} {
+            incr hits
+            if {$hits <= 3} {
+                lappend failures "kamet_ntl_$mode.sdc line $number needs this machine ($match): [string range $line 0 79]"
+            }
+        }
+    }
+    close $stream
+    puts "check: kamet_ntl_$mode.sdc has $number lines, $hits of them naming a path, a variable or a sourced file"
+}
+
 # Every lane report must be there with a passing verdict
 foreach report {rx_spread_lane0 rx_spread_lane1 tx_skew_lane0 tx_skew_lane1} {
     set report_file [file join $handoff_dir kamet_ntl_$report.rpt]
