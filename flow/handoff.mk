@@ -79,10 +79,10 @@ handoff-check: $(RESULTS)/6_final.def
 # The checks must fail on views whose fast model is the slow one, whose
 # slow parasitics lack a net, whose abstract has no supply pins, whose
 # functional constraints source a file of this machine, on a transmit lane
-# with one slow pin
+# with one slow pin, and on a port whose paths meet two clocks
 HANDOFF_BAD := $(HANDOFF)/bad
 .PHONY: check-handoff-bad
-check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(RESULTS)/6_final.def
+check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(VIEW_SDC_DIR)/kamet_ntl_func.sdc $(RESULTS)/6_final.def
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/check
 	ln -s $(HANDOFF)/kamet_ntl.v $(HANDOFF)/kamet_ntl_SS.lib $(HANDOFF)/kamet_ntl_FF.spef $(HANDOFF)/kamet_ntl_supply_straps.txt \
@@ -92,6 +92,10 @@ check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(RESULTS)/6_final.def
 	awk '/^  PIN /{held = 1; block = ""} held {block = block $$0 "\n"; if (/^  END /) {held = 0; if (block !~ /USE (POWER|GROUND)/) printf "%s", block}; next} {print}' \
 	  $(HANDOFF)/kamet_ntl.lef > $(HANDOFF_BAD)/kamet_ntl.lef
 	cat $(HANDOFF)/kamet_ntl_func.sdc tests/cases/sdc_machine_paths.sdc > $(HANDOFF_BAD)/kamet_ntl_func.sdc
+	! VIEW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_CORNER=SS HANDOFF_ODB=$(FINAL_ODB) \
+	  VIEW_SDC=$(VIEW_SDC_DIR)/kamet_ntl_func.sdc VIEW_EDIT=$(CURDIR)/tests/cases/view_two_clocks.tcl \
+	  VIEW_SPEF=$(HANDOFF_BAD)/kamet_ntl_two_clocks.spef VIEW_LIB=$(HANDOFF_BAD)/kamet_ntl_two_clocks.lib \
+	  $(PNR_RUN) flow/timing_view.tcl > $(HANDOFF_BAD)/view_two_clocks.log 2>&1
 	! $(MEASURE_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/tx_slow_pin.tcl CHECK_REPORT=$(HANDOFF_BAD)/kamet_ntl_tx_skew_lane%d.rpt \
 	  $(PNR_RUN) scripts/tx_skew.tcl > $(HANDOFF_BAD)/tx_skew.log 2>&1
 	! $(HANDOFF_CHECK_ENV) HANDOFF_CORNERS="SS FF" HANDOFF_DIR=$(HANDOFF_BAD) CHECK_DIR=$(HANDOFF_BAD)/check \
@@ -102,4 +106,5 @@ check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(RESULTS)/6_final.def
 	grep -F "FAIL LEF has no supply pin VSS" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -E "FAIL kamet_ntl_func.sdc line [0-9]+ needs this machine \(source" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL kamet_ntl_tx_skew_lane0.rpt gives Result: FAIL" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -F "FAIL utp_tx_valid meets registers of" $(HANDOFF_BAD)/view_two_clocks.log
 	@echo "check-handoff-bad: the view checks failed on the bad views, as they must"
