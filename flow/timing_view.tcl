@@ -23,6 +23,7 @@ foreach clock [all_clocks] {
     lappend clock_sources {*}[lmap pin [get_property $clock sources] {get_full_name $pin}]
 }
 set mixed 0
+set macro_ports {}
 foreach port [get_ports *] {
     set direction [get_property $port direction]
     if {[get_full_name $port] in $clock_sources || $direction ni {input output}} {
@@ -35,6 +36,9 @@ foreach port [get_ports *] {
     }
     set clocks {}
     foreach cell [get_cells -quiet -of_objects [get_pins -quiet $ends]] {
+        if {[get_property $cell is_macro]} {
+            lappend macro_ports [get_full_name $port]
+        }
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             foreach clock [get_property $pin clocks] {
                 dict set clocks [get_name $clock] 1
@@ -50,6 +54,14 @@ if {$mixed} {
     exit 1
 }
 puts "view: the paths of every port stay within one clock"
+
+# Name the ports whose arcs rest on a macro's view
+set macro_ports [lsort -unique $macro_ports]
+if {[llength $macro_ports]} {
+    puts "view: [llength $macro_ports] ports have paths to or from a macro, such as [lrange $macro_ports 0 4]"
+} else {
+    puts "view: no port has a path to or from a macro"
+}
 
 # Extract the routed wires and hand the timer the written file
 puts "view: extracting parasitics for $::env(VIEW_CORNER)"
