@@ -1,12 +1,16 @@
 Kamet-NTL integration notes
 ===========================
 
-Kamet-NTL (``kamet_ntl``) is delivered as a routed hard block for the
-strip between the UTP engine to the north and the data-link partition to
-the south. It is built with ``NUM_CPORTS`` = 20, so ``utp_tx_room`` is
-20 bits wide. The port and register behaviour that you integrate against
-is defined in the interface specification. This page covers what the
-chip must provide around the block.
+Kamet-NTL (``kamet_ntl``) is delivered as a routed hard block of
+493.344 x 122.04 um for the strip between the UTP engine to the north and
+the data-link partition to the south. It is built with ``NUM_CPORTS`` =
+20, so ``utp_tx_room`` is 20 bits wide. The port and register behaviour
+that you integrate against is defined in the interface specification.
+This page covers what the chip must provide around the block, what it
+gets with the hand-off, and what was not checked.
+
+Every measured figure on this page names the run that made it, the
+sign-off run or the hand-off run, which are described in section Runs.
 
 Clocks
 ------
@@ -24,15 +28,28 @@ hk_clk              10 ns        housekeeping clock                        west
 The clocks are asynchronous to one another, and you need no phase
 relation between them. In scan shift all clocks run at 10 ns.
 
-The UTP port budgets count from the mean arrival of clk_core at the
-registers inside the block, not from the clk_core pin. You must
-therefore balance the clk_core tree of the chip so that the engine
-registers see the edge at the insertion delay of the block, which the
-Liberty view gives (planned at about 300 ps, at most 380 ps).
+The clock trees inside the block were built with these insertion delays,
+from each clock pin to the latest register or SRAM clock pin, at SS with
+5% OCV (sign-off run). The specification's limits are 380 ps of
+insertion on every clock and 60 ps of skew on clk_core.
 
-Route each receive lane's clock with its data, and each forwarded clock
-with its transmit lane's data, matched in length, because the lane
-budgets below are set at the pins of the block.
+==========  =========  =======
+clock       insertion  skew
+==========  =========  =======
+clk_core    236.7 ps   59.0 ps
+rx_fclk0    100.5 ps   12.6 ps
+rx_fclk1    95.4 ps    10.8 ps
+tx_clk      58.3 ps    6.4 ps
+hk_clk      64.7 ps    5.4 ps
+==========  =========  =======
+
+The Liberty views give each clock pin's earliest and latest insertion as
+a table over the input slew, so that the chip's clock tree can balance
+the block against its own sinks. The UTP budgets count from the mean
+clk_core arrival at the block's registers, 204 ps at SS (sign-off run),
+not from the clk_core pin. Balance the chip's clk_core tree so that the
+engine's registers see the edge at that time, or take the difference
+out of the engine's share of the budgets.
 
 Each clock must run while the reset of its domain is asserted and for
 at least four cycles after the release. The lane clocks must also run
@@ -74,6 +91,105 @@ connected again.
 After ``rst_hk_n`` alone, a write that was in progress may or may not
 have taken effect, and the requester cannot tell which. Repeat the last
 write after the register port leaves reset.
+
+Port budgets
+------------
+
+The block was timed with the budgets below, and you must meet the
+outside part of each at the pins of the block. Each input is timed as
+driven by a BUFx4_ASAP7_75t_R and each output as loaded with 5 fF, so a
+longer wire needs a buffer close to the pin.
+
+==================  ============  ===================================================  ================================================
+ports               clock         budget at the pins                                   counted from
+==================  ============  ===================================================  ================================================
+``utp_*``           clk_core      340 ps in and out, 0 ps minimum                      the mean clk_core arrival at the registers
+``reg_*``           hk_clk        5 ns in and out, 0 ns minimum                        the mean hk_clk arrival at the registers
+``rx0_*, rx1_*``    rx_fclkN      data valid from 300 ps before to 300 ps after        the rising edge of rx_fclkN at its pin
+                                  the rising edge
+``tx0_*, tx1_*``    tx_fclkN      the block changes data within 70 ps of the rising    the rising edge of tx_fclkN at its pin
+                                  edge, the neighbour captures on the falling edge
+``scan_*``          chain clock   40% of the chain clock's period in and out           the mean arrival of the chain clock
+every port          its clock     2 ns in and out of the 10 ns clock, in scan shift    the mean arrival of that clock
+==================  ============  ===================================================  ================================================
+
+The UTP, register and scan budgets are referred to one register clock
+pin of each clock, the one whose arrival lies nearest the mean. The
+hand-off SDC names that pin. The lane budgets are set at the pins, so the
+chip routing between the block and the data-link partition counts
+against them.
+
+Pin orders and lane routing
+---------------------------
+
+The layout flow writes the order of the pins on each edge into the pin
+order document, `Kamet-NTL pin order <pins.rst>`_. Use it to order the
+pins of the UTP engine on the north edge and of the data-link partition
+on the south edge, so that the wires between the partitions run
+straight across.
+
+Each lane's clock stands amid its data pins, and tx_clk stands between
+the two transmit lanes. Route every lane as one group with its clock, on
+the same layers and matched in length, because both lane budgets are set
+at the block's pins and any mismatch in the chip wires shifts data
+against clock at the far end. The neighbour captures transmit data on
+the falling edge, 685.85 ps after the rising edge, so at the pins it
+sees at least 615.85 ps of setup and of hold before the mismatch of the
+chip routing.
+
+The lane reports of the hand-off give every capture flop and every
+transmit pin. Their results are these (hand-off run, SS with 5% OCV):
+
+=====================  ===============================  =======  ======================================
+lane                   measure                          limit    result
+=====================  ===============================  =======  ======================================
+receive lane 0         data-to-clock spread at the      60 ps    51.5 ps
+                       capture flops, from the pins
+receive lane 1         the same                         60 ps    44.7 ps
+transmit lane 0        data change against the rising   70 ps    42.3 ps, changes from -42.3 to 15.8 ps
+                       edge of tx_fclk0 at the pins
+transmit lane 1        the same against tx_fclk1        70 ps    31.0 ps, changes from -24.0 to 31.0 ps
+=====================  ===============================  =======  ======================================
+
+The forwarded clocks leave the block 148.6 to 171.7 ps (tx_fclk0) and
+133.4 to 153.7 ps (tx_fclk1) after the tx_clk edge, with OCV (hand-off
+run).
+
+Power
+-----
+
+The block has one supply pin for each of VDD and VSS on M9, and each
+pin's shapes are that net's straps. The straps are listed below in um
+from the lower left corner of the die, which is the origin of the
+abstract. The first centre is the centre line of the lowest or leftmost
+strap, and the span is the strap's extent along its length. The hand-off
+writes the same table from the layout database, and its read-back fails
+where this table differs (hand-off run).
+
+=====  ===  ==========  =====  ======  ============  ======  ================  ===========
+layer  net  direction   width  pitch   first centre  straps  span              abstract
+=====  ===  ==========  =====  ======  ============  ======  ================  ===========
+M8     VDD  horizontal  1.600  21.600  y 9.360       6       4.976 to 485.360  obstruction
+M8     VSS  horizontal  1.600  21.600  y 6.160       6       3.888 to 482.160  obstruction
+M9     VDD  vertical    1.600  21.600  x 9.360       23      2.151 to 119.889  pin
+M9     VSS  vertical    1.600  21.600  x 6.160       23      2.151 to 119.889  pin
+=====  ===  ==========  =====  ======  ============  ======  ================  ===========
+
+The abstract blocks M1 to M7 over the whole die, because the block's
+signal wires, rails and SRAM pins fill those layers up to the die edge,
+where the pin wires cross the 2.16 um margin outside the core. Route
+the chip's signals around the block. On M8 only the block's own straps
+are blocked, and M9 carries only the supply pins. A chip strap on M9
+that crosses the block must lie on a block strap of the same net. A chip
+strap on M8 over the block must either lie on a block strap of the same
+net or keep the layer's spacing from all of them.
+
+The block's static IR drop is 2.23% on VDD and 2.12% on VSS at SS, with
+every SRAM active at 2.0 mW (sign-off run), against the specification's
+3% on each rail. It was computed with each net held at the supply on all
+23 of its M9 straps, so your grid must reach every strap. The drop of
+the chip grid down to the straps adds to the block's own, so the chip's
+IR budget must leave the block its 3%.
 
 Engine obligations
 ------------------
@@ -226,100 +342,118 @@ Hand-off views
 
 You build the views with ``make handoff``, which writes them into
 ``build/handoff/`` from the final routed results of the layout flow and
-then reads each one back (``make check-handoff-bad`` shows that those
-checks fail on a wrong view). The target never reruns the flow, so run
-``make finish`` first on a clean checkout. The README states whether the
-design is signed off.
+then reads each one back. The target never reruns the flow, so run
+``make finish`` first on a clean checkout. The make variables
+``RESULTS`` and ``HANDOFF`` name other folders for the results and the
+views. ``make check-handoff-bad`` shows that the read-back fails on bad
+views. The README states whether the design is signed off.
 
-==========================  ===================================================================
-file                        content
-==========================  ===================================================================
-kamet_ntl.gds               routed layout, merged with the cell and SRAM layouts
-kamet_ntl.lef               abstract with outline, signal pins, obstructions on M1 to M9 and
-                            the VDD and VSS pins on M9
-kamet_ntl_SS.lib            interface timing at SS, including the clock insertion
-kamet_ntl_TT.lib            the same at TT
-kamet_ntl_FF.lib            the same at FF
-kamet_ntl.v                 routed Verilog netlist with the scan ports and chains
-kamet_ntl_SS.spef           parasitics of the routed layout, one file a corner
+=================================  ==================================================================
+file                               content
+=================================  ==================================================================
+kamet_ntl.gds                      routed layout, merged with the cell and SRAM layouts
+kamet_ntl.lef                      abstract with the outline, the signal pins, the VDD and VSS pins
+                                   on M9 and the obstructions of section Power
+kamet_ntl_supply_straps.txt        the strap table of section Power
+kamet_ntl_SS.lib                   timing view at SS
+kamet_ntl_TT.lib                   timing view at TT
+kamet_ntl_FF.lib                   timing view at FF
+kamet_ntl.v                        routed Verilog netlist with the scan ports and chains
+kamet_ntl_SS.spef                  parasitics of the routed layout, one file a corner
 kamet_ntl_TT.spef
 kamet_ntl_FF.spef
-kamet_ntl_func.sdc          functional constraints, clocks, port budgets and crossings
-kamet_ntl_scan_shift.sdc    scan shift constraints, all clocks at 10 ns
-==========================  ===================================================================
+kamet_ntl_func.sdc                 functional constraints, with clocks, port budgets and crossings
+kamet_ntl_scan_shift.sdc           scan shift constraints, all clocks at 10 ns
+kamet_ntl_rx_spread_lane0.rpt      receive lane 0 spread at each capture flop, and the verdict
+kamet_ntl_rx_spread_lane1.rpt      receive lane 1, the same
+kamet_ntl_tx_skew_lane0.rpt        transmit lane 0 change of each pin against tx_fclk0, and the verdict
+kamet_ntl_tx_skew_lane1.rpt        transmit lane 1, the same against tx_fclk1
+=================================  ==================================================================
+
+Each Liberty view models the block in the functional mode, written from
+the routed layout with its extracted parasitics and the functional
+constraints, in a session with only that corner's libraries loaded. It
+holds a setup and a hold arc from each input to its clock pin (setup
+alone for the raw resets), a clock-to-output arc for each output, the
+arcs from tx_clk to the forwarded clocks, each clock pin's insertion,
+minimum period and pulse width, and the pin capacitances. Its delays
+carry the 5% OCV and the SRAM derate of the constraints. The views are
+written without the input driving cells of the constraints, because the
+model would otherwise count the driver into every arc. The functional
+constraints hold scan_en at 0, so the views have no scan shift arcs.
+
+The views leave out path exceptions with ``-to`` or ``-through``. In
+these constraints those are the bounds between clocks. Before writing
+each view, the hand-off checks that the paths of every port stay within
+one clock, so none of the view's arcs would need such a bound. The raw
+resets' exceptions name only ``-from`` and are kept.
+
+The SRAM has only a typical timing view, which every analysis uses at
+every corner with its delays derated by 10% either way. The sign-off
+slacks of paths that start or end at an SRAM pin, and the SRAMs' share
+of the power at the workload, therefore rest on it and are estimates.
+No port has a path to or from an SRAM, as the view log states, so the
+arcs of the Liberty views do not rest on it. Only the clk_core insertion
+and skew include the SRAM clock pins, whose load comes from that view.
 
 Each SDC is one plain file with nothing to source. It is written by the
 layout tool after the mode's constraints have been read on the routed
 design, so every loop is unrolled and every port budget refers to the
-register clock pin whose arrival is nearest the mean of its clock at SS.
+register clock pin named in section Port budgets. The hand-off reads
+each file back alone in a fresh session, and the read-back fails on a
+path of the build machine, an environment variable or a ``source`` in
+it.
 
-Each Liberty view is written in a session with only that corner's
-libraries loaded, so no view takes another corner's clock-to-output. The
-views are written without the input driving cells of the constraints,
-because the model would otherwise count the driver into every arc. Path
-exceptions with ``-to`` are left out of the models, which makes them
-slightly tighter than the block's own sign-off.
+The lane reports are written by the project's own spread and skew
+checks, on the same layout, parasitics and constraints, so a report
+and its check cannot disagree. The transmit skew is timed from the
+forwarded clock's rising edge as the layout's timing gives it at the
+pins, and the output delays of the constraints play no part in it.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the
 same extraction and differ only in rounding.
 
-The checks read the views back with these results:
+The read-back gave these results (hand-off run):
 
-==================================  ============================================================
-check                               result
-==================================  ============================================================
-LEF against the final DEF           493.344 x 122.04 um and 360 pins in both
-SPEF against the netlist            every multi-pin net present (51 one-pin nets have no wire)
-clock-to-output, clk_core           463.7 ps at SS, 327.5 ps at TT, 252.3 ps at FF
-clock-to-output, tx_clk             133.6 ps at SS, 99.0 ps at TT, 79.8 ps at FF
-clock-to-output, hk_clk             219.2 ps at SS, 148.7 ps at TT, 110.2 ps at FF
-==================================  ============================================================
+===================================  ============================================================
+check                                result
+===================================  ============================================================
+LEF against the final DEF            493.344 x 122.04 um and 358 signal pins in both, VDD and VSS
+                                     with 23 straps each on M9, 12 straps blocked on M8
+SPEF against the netlist             every multi-pin net present (51 one-pin nets have no wire)
+SDC files                            both read back alone, with no path, variable or source
+clock-to-output, clk_core            463.7 ps at SS, 327.5 ps at TT, 252.3 ps at FF
+clock-to-output, tx_clk              133.6 ps at SS, 99.0 ps at TT, 79.8 ps at FF
+clock-to-output, hk_clk              219.2 ps at SS, 148.7 ps at TT, 110.2 ps at FF
+lane reports                         all four present and passing
+===================================  ============================================================
 
-The SRAM has only a typical timing view, derated by 10% in all
-analyses. Timing figures inside the block that rest on it are estimates.
-The skew reports come from ``make own-checks`` and the pin orders from
-the pin order document below.
+Runs
+----
 
-Pin orders
-----------
+=============  ==========================================================================
+run            what it is
+=============  ==========================================================================
+sign-off run   ``make signoff`` from a clean build folder at commit c331f0c, the row
+               route_20_make_signoff of the run table and its sign-off excerpt
+hand-off run   ``make handoff`` at commit e00443b on the final results of the sign-off run
+=============  ==========================================================================
 
-The pin order of each edge is written by the layout flow into the pin
-order document, `Kamet-NTL pin order <pins.rst>`_. Use it to order the
-pins of the UTP engine on the north edge and of the data-link partition
-on the south edge, so that the wires between the partitions run
-straight across.
+A release run replaces both, and every figure above is then taken again
+from its records.
 
-Port timing budgets
--------------------
+What was not checked
+--------------------
 
-The budgets below are what the block was timed with. You must meet the
-outside part of each at the pins of the block.
-
-================  ========  ==========================================  ===========================================
-ports             clock     constraint inside                           chip must provide
-================  ========  ==========================================  ===========================================
-``utp_*`` in      clk_core  340 ps input delay, 0 ps minimum             engine launch and wire within 340 ps
-``utp_*`` out     clk_core  340 ps output delay, 0 ps minimum            engine capture and wire within 340 ps
-``reg_*``         hk_clk    5 ns in and out, 0 ns minimum                requester and wire within 5 ns each way
-``rx0_*, rx1_*``  rx_fclkN  valid 300 ps before to 300 ps after edge    that window at the pins
-``tx0_*, tx1_*``  tx_fclkN  change within 70 ps of the rising edge       capture on the falling edge at the far end
-``scan_*``        chain     40% of the chain clock in func, 2 ns shift  scan_en 0 in functional mode
-================  ========  ==========================================  ===========================================
-
-The UTP and register budgets count from the mean clock arrival at the
-registers in the block. The lane budgets are set at the pins against
-the lane clock. The neighbour captures transmit data on the falling
-edge, 686 ps after the rising edge, so at the pins it sees at least
-616 ps of setup and of hold before any mismatch in the chip routing.
-
-Each input is timed as driven by a BUFx4_ASAP7_75t_R, and each output
-as loaded with 5 fF. A longer wire needs a buffer close to the pin.
-
-Power
------
-
-Connect VDD and VSS to the supply pins of the block on M9. Static IR
-drop inside the block is held to 3% of the supply on each rail, measured
-from those pins at SS with all SRAMs active at 2.0 mW. The chip grid
-down to the pins adds its drop to this, so the chip budget must leave
-the block its 3%.
+- The abstract is compared with the final DEF, not with the GDS, and no
+  chip with the block placed in it was routed or checked for DRC.
+- The read-back finds signal wires on the open layers M8 and M9 by
+  their wire segments, not by vias. The sign-off routing check holds
+  every signal to M1 to M7.
+- The abstract carries no antenna figures, because ASAP7 has no antenna
+  rules.
+- The scan shift mode has no Liberty view.
+- The SDC files were read back by the layout tool only, not by the
+  chip's timer.
+- No timing of the block inside a chip netlist and no IR analysis with
+  the chip grid were run, because no chip netlist or grid exists here.

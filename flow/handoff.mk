@@ -69,6 +69,7 @@ $(HANDOFF)/kamet_ntl_%_lane0.rpt $(HANDOFF)/kamet_ntl_%_lane1.rpt: scripts/%.tcl
 
 # Read every view back against the final DEF and netlist
 HANDOFF_CHECK_ENV = HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
+  HANDOFF_DOC=$(CURDIR)/doc/integration.rst \
   CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CHECK_RUN="$(PNR_RUN)"
 
 handoff-check: $(RESULTS)/6_final.def
@@ -77,9 +78,10 @@ handoff-check: $(RESULTS)/6_final.def
 	  $(PNR_RUN) flow/handoff_check.tcl 2>&1 | tee $(HANDOFF)/check/handoff_check.log
 
 # The checks must fail on views whose fast model is the slow one, whose
-# slow parasitics lack a net, whose abstract has no supply pins, whose
+# slow parasitics lack a net, whose abstract has no supply pins and whose
 # functional constraints source a file of this machine, on a transmit lane
-# with one slow pin, and on a port whose paths meet two clocks
+# with one slow pin, on notes without the strap table, and on a port whose
+# paths meet two clocks
 HANDOFF_BAD := $(HANDOFF)/bad
 .PHONY: check-handoff-bad
 check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(VIEW_SDC_DIR)/kamet_ntl_func.sdc $(RESULTS)/6_final.def
@@ -92,6 +94,7 @@ check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(VIEW_SDC_DIR)/kamet_ntl_fu
 	awk '/^  PIN /{held = 1; block = ""} held {block = block $$0 "\n"; if (/^  END /) {held = 0; if (block !~ /USE (POWER|GROUND)/) printf "%s", block}; next} {print}' \
 	  $(HANDOFF)/kamet_ntl.lef > $(HANDOFF_BAD)/kamet_ntl.lef
 	cat $(HANDOFF)/kamet_ntl_func.sdc tests/cases/sdc_machine_paths.sdc > $(HANDOFF_BAD)/kamet_ntl_func.sdc
+	grep -vxF -f $(HANDOFF)/kamet_ntl_supply_straps.txt doc/integration.rst > $(HANDOFF_BAD)/integration.rst
 	! VIEW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_CORNER=SS HANDOFF_ODB=$(FINAL_ODB) \
 	  VIEW_SDC=$(VIEW_SDC_DIR)/kamet_ntl_func.sdc VIEW_EDIT=$(CURDIR)/tests/cases/view_two_clocks.tcl \
 	  VIEW_SPEF=$(HANDOFF_BAD)/kamet_ntl_two_clocks.spef VIEW_LIB=$(HANDOFF_BAD)/kamet_ntl_two_clocks.lib \
@@ -99,12 +102,13 @@ check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(VIEW_SDC_DIR)/kamet_ntl_fu
 	! $(MEASURE_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/tx_slow_pin.tcl CHECK_REPORT=$(HANDOFF_BAD)/kamet_ntl_tx_skew_lane%d.rpt \
 	  $(PNR_RUN) scripts/tx_skew.tcl > $(HANDOFF_BAD)/tx_skew.log 2>&1
 	! $(HANDOFF_CHECK_ENV) HANDOFF_CORNERS="SS FF" HANDOFF_DIR=$(HANDOFF_BAD) CHECK_DIR=$(HANDOFF_BAD)/check \
-	  $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_BAD)/check/handoff_check.log 2>&1
+	  HANDOFF_DOC=$(HANDOFF_BAD)/integration.rst $(PNR_RUN) flow/handoff_check.tcl > $(HANDOFF_BAD)/check/handoff_check.log 2>&1
 	grep -F "FAIL FF clock-to-output of clk_core" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL SS SPEF lacks 1 nets of the netlist" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL LEF has no supply pin VDD" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL LEF has no supply pin VSS" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -E "FAIL kamet_ntl_func.sdc line [0-9]+ needs this machine \(source" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL kamet_ntl_tx_skew_lane0.rpt gives Result: FAIL" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -m1 -F "FAIL the integration notes lack the strap row" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL utp_tx_valid meets registers of" $(HANDOFF_BAD)/view_two_clocks.log
 	@echo "check-handoff-bad: the view checks failed on the bad views, as they must"

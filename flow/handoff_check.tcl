@@ -179,6 +179,21 @@ if {$master eq "NULL"} {
     }
 }
 
+# The strap table must stand in the integration notes as written
+puts "check: supply strap table"
+set stream [open [file join $handoff_dir kamet_ntl_supply_straps.txt]]
+set strap_rows [lsearch -all -inline -not -regexp [split [string trim [read $stream]] "\n"] {^[= ]+$}]
+close $stream
+set stream [open $::env(HANDOFF_DOC)]
+set doc_lines [lmap line [split [read $stream] "\n"] {string trimright $line}]
+close $stream
+foreach row $strap_rows {
+    puts "check: strap row $row"
+    if {$row ni $doc_lines} {
+        lappend failures "the integration notes lack the strap row '$row'"
+    }
+}
+
 # Both mode constraints must read without this machine's files
 foreach mode {func scan_shift} {
     set sdc_file [file join $handoff_dir kamet_ntl_$mode.sdc]
