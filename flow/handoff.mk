@@ -79,7 +79,7 @@ handoff-check: $(RESULTS)/6_final.def
 
 # The checks must fail on views whose fast model is the slow one, whose
 # slow parasitics lack a net, whose abstract has no supply pins and whose
-# functional constraints source a file of this machine, on a transmit lane
+# functional constraints need a file of this machine, on a transmit lane
 # with one slow pin, on notes without the strap table, and on a port whose
 # paths meet two clocks
 HANDOFF_BAD := $(HANDOFF)/bad
@@ -94,6 +94,8 @@ check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(VIEW_SDC_DIR)/kamet_ntl_fu
 	awk '/^  PIN /{held = 1; block = ""} held {block = block $$0 "\n"; if (/^  END /) {held = 0; if (block !~ /USE (POWER|GROUND)/) printf "%s", block}; next} {print}' \
 	  $(HANDOFF)/kamet_ntl.lef > $(HANDOFF_BAD)/kamet_ntl.lef
 	cat $(HANDOFF)/kamet_ntl_func.sdc tests/cases/sdc_machine_paths.sdc > $(HANDOFF_BAD)/kamet_ntl_func.sdc
+	! HANDOFF_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SDC_READ=$(HANDOFF_BAD)/kamet_ntl_func.sdc \
+	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_BAD)/sdc_func_read.log 2>&1
 	grep -vxF -f $(HANDOFF)/kamet_ntl_supply_straps.txt doc/integration.rst > $(HANDOFF_BAD)/integration.rst
 	! VIEW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" VIEW_CORNER=SS HANDOFF_ODB=$(FINAL_ODB) \
 	  VIEW_SDC=$(VIEW_SDC_DIR)/kamet_ntl_func.sdc VIEW_EDIT=$(CURDIR)/tests/cases/view_two_clocks.tcl \
@@ -108,6 +110,7 @@ check-handoff-bad: $(HANDOFF_VIEWS) $(LANE_REPORTS) $(VIEW_SDC_DIR)/kamet_ntl_fu
 	grep -F "FAIL LEF has no supply pin VDD" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL LEF has no supply pin VSS" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -E "FAIL kamet_ntl_func.sdc line [0-9]+ needs this machine \(source" $(HANDOFF_BAD)/check/handoff_check.log
+	grep -F "does not read alone" $(HANDOFF_BAD)/sdc_func_read.log
 	grep -F "FAIL kamet_ntl_tx_skew_lane0.rpt gives Result: FAIL" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -m1 -F "FAIL the integration notes lack the strap row" $(HANDOFF_BAD)/check/handoff_check.log
 	grep -F "FAIL utp_tx_valid meets registers of" $(HANDOFF_BAD)/view_two_clocks.log
