@@ -436,7 +436,7 @@ run            what it is
 =============  ==========================================================================
 sign-off run   ``make signoff`` from a clean build folder at commit c331f0c, the row
                route_20_make_signoff of the run table and its sign-off excerpt
-hand-off run   ``make handoff`` at commit e00443b on the final results of the sign-off run
+hand-off run   ``make handoff`` at commit 2dab9aa on the final results of the sign-off run
 =============  ==========================================================================
 
 A release run replaces both, and every figure above is then taken again
