@@ -29,7 +29,7 @@ proc extract_and_report {label} {
 lassign [extract_and_report "routed"] setup hold
 
 # Stop here when the routed design meets its margins in this mode
-set repair_setup [expr {"setup" in $::env(ECO_REPAIR)}]
+set repair_setup [expr {"setup" in [split $::env(ECO_REPAIR) ,]}]
 if {(!$repair_setup || $setup >= $::env(ECO_SETUP_MARGIN)) && $hold >= $::env(ECO_HOLD_MARGIN)} {
     puts "ECO: nothing to repair"
     global_connect
