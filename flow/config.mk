@@ -70,7 +70,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export FORWARD_DELAY_CELL = BUFx2_ASAP7_75t_R
 export FORWARD_DELAY_STEP = 20
-export RX_DELAY_CELL      = BUFx2_ASAP7_75t_R
+export SRAM_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_SL
+export RX_CAPTURE_FLOPS   = rx_fclk0 u_capture0.pin_* rx_fclk1 u_capture1.pin_*
+export RX_CAPTURE_BUFFER  = BUFx4f_ASAP7_75t_SL
 
 # Signal routing layers, with the supply straps above on M8 and M9
 export MIN_ROUTING_LAYER = M2

@@ -57,11 +57,13 @@ foreach inst [$block getInsts] {
 }
 
 # Hang each SRAM clock pin on the parent of an ungated register leaf of its
-# own clock, the parent whose buffer is nearest the pin, through a copy of
-# a leaf buffer placed beside the pin. The SRAM clock pin loads as much as
-# 40 flops, so on a leaf itself it would slow that leaf and clock the SRAM
-# 20 to 30 ps after the flops. Repair must keep the copies at full size,
-# because a downsized one gave its SRAM a 63 ps clock edge.
+# own clock, the parent whose buffer is nearest the pin, through a buffer
+# placed beside the pin. The SRAM clock pin loads as much as 40 flops, so on
+# a leaf itself it would slow that leaf and clock the SRAM 20 to 30 ps after
+# the flops. The buffer is a strong one, because copies of the leaf buffers
+# took 45 to 60 ps to drive the pin and clocked the SRAMs last of all.
+# Repair must keep the buffers at full size, because a downsized one gave
+# its SRAM a 63 ps clock edge.
 proc driver_of {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
@@ -109,7 +111,7 @@ foreach entry $::sram_clock_pins {
     lassign $best parent parent_x parent_y master
     $pin connect $parent
     set sram [$pin getInst]
-    lappend sram_buffers [insert_buffer -buffer_cell $master \
+    lappend sram_buffers [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
         -load_pins [get_pins [$sram getName]/[[$pin getMTerm] getName]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name sram_clock_buffer -net_name sram_clock]
@@ -117,6 +119,30 @@ foreach entry $::sram_clock_pins {
 }
 set_dont_touch $sram_buffers
 puts "Clock tree: $hung SRAM clock pins hung on the register tree"
+
+# Drive each lane's capture flops from one buffer at their centre, straight
+# from the lane clock port
+set capture_buffers {}
+dict for {lane entries} $::capture_clock_pins {
+    set port [$block findBTerm $lane]
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach entry $entries {
+        lassign $entry pin original
+        $pin connect [$port getNet]
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend loads [get_pins [[$pin getInst] getName]/CLK]
+    }
+    set count [llength $entries]
+    set location [list [expr {$sum_x / double($count * $dbu)}] [expr {$sum_y / double($count * $dbu)}]]
+    lappend capture_buffers [insert_buffer -buffer_cell $::env(RX_CAPTURE_BUFFER) -load_pins $loads \
+        -location $location -buffer_name ${lane}_capture -net_name ${lane}_capture]
+    puts "Clock tree: $count capture flops of $lane on a branch of their own"
+}
+set_dont_touch $capture_buffers
 
 # Give the clock trunks double spacing on M6 and M7. The layers' width
 # table has no double width (0.064 um), and the router tapers a rule with
@@ -200,24 +226,6 @@ foreach {clock lane} {tx_fclk0 tx0 tx_fclk1 tx1} {
     puts [format "Clock tree: %s delayed by %d buffers, window slack %.1f ps late and %.1f ps early" \
         $clock $added $setup $hold]
 }
-
-# Pad every receive lane bit by the same buffer in front of its capture
-# flop. In scan shift the lane inputs have no minimum delay and miss hold by
-# about 10 ps at the fast corner, and a repair that pads only the bits that
-# miss spreads the lane by a buffer delay. A second buffer on every bit, or
-# extra ones to even out the bits, spread the lane further, because the
-# early and late delays of the chain part by more than the padding evens.
-set padded {}
-foreach port [get_ports -filter "direction == input" {rx0_data* rx0_ctrl* rx1_data* rx1_ctrl*}] {
-    set ends [get_pins -quiet [get_fanout -from $port -endpoints_only -flat]]
-    foreach pin [lsearch -all -inline -glob [lmap end $ends {get_full_name $end}] */D] {
-        lappend padded [insert_buffer -buffer_cell $::env(RX_DELAY_CELL) -load_pins [get_pins $pin] \
-            -buffer_name rx_delay -net_name rx_delayed]
-    }
-}
-set_dont_touch $padded
-estimate_parasitics -placement
-puts "Clock tree: [llength $padded] receive lane bits padded"
 
 # Repair setup at the slow corner and hold at both
 repair_timing_helper

@@ -13,3 +13,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "Clock tree: [llength $::sram_clock_pins] SRAM clock pins set aside"
+
+# Take the receive capture flops off their lane clocks too. Each lane's
+# capture flops get a short branch of their own beside the pins after the
+# tree is built, so that the lane clock reaches them with little insertion
+# and their inputs need no hold padding, which would spread the lane.
+set ::capture_clock_pins [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach {lane pattern} $::env(RX_CAPTURE_FLOPS) {
+        if {[string match $pattern [$inst getName]]} {
+            set pin [$inst findITerm CLK]
+            dict lappend ::capture_clock_pins $lane [list $pin [$pin getNet]]
+            $pin disconnect
+        }
+    }
+}
+dict for {lane pins} $::capture_clock_pins {
+    puts "Clock tree: [llength $pins] capture flop clock pins of $lane set aside"
+}
