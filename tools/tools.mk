@@ -10,7 +10,12 @@ SYNTH_RUN    = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # Layout: the flow runs laypnr in place of openroad, with hooks of its own
 # commands before global placement and before global routing
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/scan_enable_layers.tcl \
-  PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/clock_trunk_layers.tcl
+  PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/clock_trunk_layers.tcl CTS_ARGS="$(CTS_TOOL_ARGS)"
+
+# Clock trees: laypnr's tree builder spends skew on timing unless -max_skew
+# bounds it, so the bound is given in picoseconds
+CTS_MAX_SKEW := 12
+CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW)
 
 # Scripts of the project, run in the layout tool, and its own report of
 # failing paths for the placed checks
