@@ -46,7 +46,7 @@
   ],
   "bench": {
     "top": "kamet_ntl_tb",
-    "files": ["tb/fakeram_256x64.sv", "model/kamet_ntl_pkg.sv", "model/kamet_ntl_model.sv", "tb/kamet_tb_pkg.sv", "tb/kamet_engine.sv", "tb/kamet_link_peer.sv", "tb/kamet_reg_driver.sv", "tb/kamet_forward_check.sv", "tb/kamet_ntl_tb.sv"],
+    "files": ["tb/fakeram_256x64.sv", "model/kamet_ntl_pkg.sv", "model/kamet_ntl_model.sv", "tb/kamet_tb_pkg.sv", "tb/kamet_engine.sv", "tb/kamet_link_peer.sv", "tb/kamet_reg_driver.sv", "tb/kamet_forward_check.sv", "tb/kamet_credit_check.sv", "tb/kamet_ntl_tb.sv"],
     "timescale": "1ns/1ps",
     "inc": [],
     "data": [],

@@ -15,6 +15,7 @@ module kamet_ntl_tb;
   localparam int HK_PERIOD_PS = 10000;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int CREDIT_PRIMES[10] = '{3, 5, 7, 11, 13, 17, 19, 23, 29, 31};
+  localparam int CREDIT_RETURN_SAMPLES = 20;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -121,6 +122,23 @@ module kamet_ntl_tb;
     .tx0_ctrl (tx0_ctrl),
     .tx1_data (tx1_data),
     .tx1_ctrl (tx1_ctrl)
+  );
+
+  kamet_credit_check #(
+    .NUM_CPORTS (NUM_CPORTS)
+  ) u_credit (
+    .clk_core           (clk_core),
+    .utp_rx_valid       (utp_rx_valid),
+    .utp_rx_ready       (utp_rx_ready),
+    .utp_rx_cport       (utp_rx_cport),
+    .utp_link_reset_req (utp_link_reset_req),
+    .segments_delivered (u_engine.segment_done_count),
+    .tx_fclk0           (tx_fclk0),
+    .tx0_data           (tx0_data),
+    .tx0_ctrl           (tx0_ctrl),
+    .tx_fclk1           (tx_fclk1),
+    .tx1_data           (tx1_data),
+    .tx1_ctrl           (tx1_ctrl)
   );
 
   kamet_reg_driver u_regs (
@@ -1405,17 +1423,54 @@ module kamet_ntl_tb;
     end
   endtask
 
+  // Send one segment at a time to each CPort in turn, with idle time
+  // between, so that every credit word finds no other credit owed and the
+  // transmit lanes idle
+  task automatic measure_credit_return();
+    int cport;
+    int matched;
+    int judged_before;
+    int bytes;
+    phase("credit return without contention");
+    u_credit.forget();
+    judged_before = u_credit.uncontended_returns;
+    for (int i = 0; i < CREDIT_RETURN_SAMPLES; i++) begin
+      cport = (seed + 7 * i) % NUM_CPORTS;
+      bytes = i == 0 ? 1 : i == 1 ? 256 : random.range(1, 256);
+      matched = u_credit.returns_matched;
+      u_peer.send(new_message(cport, bytes, 1'b0));
+      start_wait();
+      while (u_credit.returns_matched == matched && !wait_expired) begin
+        poll(5000, $sformatf("the credit word of CPort %0d", cport));
+      end
+      $display("credit return of CPort %0d after %0d bytes: entered the launch buffers %0d to %0d cycles after the freeing read",
+               cport, bytes, u_credit.last_earliest, u_credit.last_cycles);
+      core_cycles(random.range(30, 90));
+    end
+
+    $display("credit return: %0d uncontended returns on %0d CPorts, worst %0d cycles (lane 0 %0d, lane 1 %0d), limit %0d",
+             u_credit.uncontended_returns - judged_before, u_credit.cports_judged(),
+             u_credit.uncontended_worst, u_credit.uncontended_lane_worst[0],
+             u_credit.uncontended_lane_worst[1], u_credit.limit);
+    $display("FIGURE credit_return_cycles %0d", u_credit.uncontended_worst);
+    if (u_credit.uncontended_returns - judged_before != CREDIT_RETURN_SAMPLES) begin
+      report_error($sformatf("%0d of %0d credit returns were uncontended",
+                             u_credit.uncontended_returns - judged_before, CREDIT_RETURN_SAMPLES));
+    end
+  endtask
+
+  task automatic test_credit_return();
+    bring_up(1'b1);
+    measure_credit_return();
+    drain(20000);
+    phase("idle checks");
+    check_all_idle();
+  endtask
+
   task automatic test_min_segments();
     int credit[NUM_CPORTS];
     bit high_class[NUM_CPORTS];
-    int cport;
     int busy_pct;
-    int measured;
-    realtime latency;
-    realtime worst;
-    realtime bound;
-    int seen_before;
-    int done_before;
     int credit_index;
     bring_up(1'b0);
     for (int k = 0; k < NUM_CPORTS; k++) begin
@@ -1523,42 +1578,7 @@ module kamet_ntl_tb;
       end
     end
 
-    // The bound allows 8 core cycles into the lane buffers, then the write
-    // pointer synchronizer (3 tx_clk cycles), the pacer and the launch flops
-    // (3 more) to the launching edge at the pins.
-    phase("credit return latency");
-    bound = 8.0 * core_period_ns + 6.0 * (LANE_PERIOD_PS / 1000.0);
-    worst = 0.0;
-    measured = 0;
-    for (int i = 0; i < 20; i++) begin
-      cport = random.range(0, NUM_CPORTS - 1);
-      seen_before = u_peer.credit_seen[cport];
-      done_before = u_engine.segment_done_count;
-      u_peer.send(new_message(cport, random.range(1, 256), 1'b0));
-      for (int wait_cycles = 0; u_peer.credit_seen[cport] == seen_before; wait_cycles++) begin
-        if (wait_cycles > 5000) begin
-          report_error($sformatf("no credit word from CPort %0d", cport));
-          break;
-        end
-        core_cycles(1);
-      end
-      if (u_engine.segment_done_count != done_before + 1) begin
-        report_error("credit latency sample mixed with other segments");
-        continue;
-      end
-      latency = u_peer.credit_time[cport] - (LANE_PERIOD_PS / 2000.0) -
-                u_engine.segment_done_time[cport];
-      measured++;
-      if (latency > worst) begin
-        worst = latency;
-      end
-      core_cycles(random.range(30, 90));
-    end
-    $display("credit return: %0d samples, worst %0.3f ns from the freeing read to the launch edge at the pins, bound %0.3f ns",
-             measured, worst, bound);
-    if (worst > bound) begin
-      report_error($sformatf("credit word took %0.3f ns to the pins, bound %0.3f ns", worst, bound));
-    end
+    measure_credit_return();
     drain(20000);
 
     // A one-word message is sent a core cycle later on each try after the
@@ -1683,12 +1703,17 @@ module kamet_ntl_tb;
       "drops": test_drops();
       "lanes": test_lanes();
       "min_segments": test_min_segments();
+      "credit_return": test_credit_return();
       "link_reset": test_link_reset();
       default: report_error($sformatf("no test named %s", test_name));
     endcase
     $display("%0d segments out, %0d segments in, %0d credit words out, %0d in, %0d register accesses",
              model.tx_segments, model.rx_segments, model.credit_words_out, model.credit_words_in,
              u_regs.accesses);
+    $display("credit returns: %0d uncontended (worst %0d cycles), %0d contended (worst %0d cycles), %0d merged, %0d credit words unmatched, %0d returns discarded",
+             u_credit.uncontended_returns, u_credit.uncontended_worst, u_credit.contended_returns,
+             u_credit.contended_worst, u_credit.merged_returns, u_credit.unmatched_words,
+             u_credit.discarded_returns);
     $display("forwarded clocks: %0d and %0d lane pin changes, %0d tx_clk cycles checked",
              u_forward.changes_checked[0], u_forward.changes_checked[1], u_forward.cycles_checked);
     if (u_forward.cycles_checked < 1000) begin

@@ -35,7 +35,7 @@ EOF
 {
   printf '%s\n' model/kamet_ntl_pkg.sv model/kamet_ntl_model.sv
   printf '%s\n' tb/kamet_tb_pkg.sv tb/kamet_engine.sv tb/kamet_link_peer.sv
-  printf '%s\n' tb/kamet_reg_driver.sv tb/kamet_forward_check.sv tb/kamet_ntl_tb.sv
+  printf '%s\n' tb/kamet_reg_driver.sv tb/kamet_forward_check.sv tb/kamet_credit_check.sv tb/kamet_ntl_tb.sv
   printf '%s\n' tb/fakeram_256x64.sv
   printf '%s\n' "$build/kit_cells.sv"
   ls rtl/*.sv
@@ -61,6 +61,7 @@ fi
 # Run each one and judge it by its last line
 passed=0
 failed=0
+total_start=$(date +%s.%N)
 for args in "${runs[@]}"; do
   name=$(echo "$args" | sed 's/+//g; s/ /,/g')
   log="$build/$name.log"
@@ -83,5 +84,27 @@ for args in "${runs[@]}"; do
   fi
 done
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "the runs took $(echo "$(date +%s.%N) - $total_start" | bc | cut -c1-6) s together"
+
+# Run the listed cases that must fail, each with the message that shows why
+misses=0
+while IFS='|' read -r args message; do
+  case "$args" in
+    ''|'#'*) continue ;;
+  esac
+  name=$(echo "$args" | sed 's/+//g; s/ /,/g')
+  log="$build/$name.log"
+  # shellcheck disable=SC2086
+  timeout 120 "$build/obj/kamet_ntl_tb" $args +period_ns=0.847 > "$log" 2>&1
+  if grep -q 'BENCH FAIL' "$log" && ! grep -q '^BENCH PASS$' "$log" && grep -qF "$message" "$log"; then
+    verdict="FAILS AS IT MUST"
+  else
+    verdict="MISS, it must fail with: $message"
+    misses=$((misses + 1))
+  fi
+  printf '%-32s %s\n' "$name" "$verdict"
+  grep -m 2 -F "$message" "$log" | sed 's/^/    /'
+done < tests/cases/bench_failing.txt
+
+echo "$passed passed, $failed failed, $misses failing cases missed"
+[ "$failed" -eq 0 ] && [ "$misses" -eq 0 ]
