@@ -35,7 +35,7 @@ EOF
 {
   printf '%s\n' model/kamet_ntl_pkg.sv model/kamet_ntl_model.sv
   printf '%s\n' tb/kamet_tb_pkg.sv tb/kamet_engine.sv tb/kamet_link_peer.sv
-  printf '%s\n' tb/kamet_reg_driver.sv tb/kamet_forward_check.sv tb/kamet_ntl_tb.sv
+  printf '%s\n' tb/kamet_reg_driver.sv tb/kamet_forward_check.sv tb/kamet_credit_check.sv tb/kamet_ntl_tb.sv
   printf '%s\n' tb/fakeram_256x64.sv
   printf '%s\n' "$build/kit_cells.sv"
   ls rtl/*.sv
