@@ -188,6 +188,24 @@ free for a credit word. The credit word therefore enters the launch
 buffers within 8 clk_core cycles of the egress delivering the segment's
 last word, when no other credit word is waiting.
 
+The testbench holds every uncontended return to this bound with its
+credit return checker. A return starts at the clk_core edge at which the
+engine takes the last word of a segment, and it ends at the clk_core
+edge at which the credit word that carries the segment's cost is
+written into the launch buffers. A credit word that carries the cost of
+several segments of its CPort ends the return of the earliest of them.
+A return is uncontended when, from its start to its end, no other CPort
+is owed credit, the transmit lanes carry no other word and no link reset
+takes place. The checker sees only the ports, so it places the write
+between the fourth and the third tx_clk rising edge before the credit
+word's first symbol and counts to the last clk_core edge in that span.
+Its count is therefore exact or one cycle long. In the min_segments run
+at commit 91854ba, 20 uncontended returns, one on each CPort, took at
+most 7 cycles by that count. Counted through the RTL, the write comes at
+the sixth edge after the read. You can run the measurement alone with
+``+test=credit_return``, and ``+credit_return_limit=N`` sets another
+bound.
+
 Return credit is summed per CPort, so at most one credit word per CPort
 waits at a time. Each credit word takes one link word time (3.24
 cycles), so with all 20 CPorts waiting the last enters within about
@@ -481,7 +499,7 @@ static IR drop                       3% per rail (18.9 mV)           sign-off IR
 routing layers                       signals M1 to M7                sign-off routing
 segment_cycles                       34 cycles at most               workload run
 tx_lane_busy_pct                     95% at least                    workload run
-credit return, no contention         8 clk_core cycles at most       testbench check
+credit return, no contention         8 clk_core cycles at most       min_segments run
 ===================================  ==============================  ======================================
 
 Verification
