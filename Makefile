@@ -91,10 +91,14 @@ $(FLOW_SDC_WRAPPER): $(FLOW_SDC)
 	echo "source $(FLOW_SDC)" > $@
 
 # A new netlist restarts the layout, which the flow would else keep because
-# it is told to take the copied netlist as up to date
+# it is told to take the copied netlist as up to date. The copy keeps the
+# netlist's time, so it is touched, or it would stay older than the
+# constraints' wrapper and restart the layout on every call while the
+# routed stages still counted as up to date.
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(FLOW_SDC_WRAPPER)
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	$(ORFS) do-yosys
+	touch $@
 
 .PHONY: floorplan place cts grt route finish
 floorplan: $(RESULTS)/1_2_yosys.v
@@ -118,7 +122,10 @@ route: $(ROUTED_ODB)
 $(ROUTED_ODB): $(RESULTS)/1_2_yosys.v
 	$(ORFS) $(ORFS_KEEP_SYNTH) route
 
-ECO_ENV = SLOW_ECO_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_ECO_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+# The routed ECO centres the transmit lanes with the tree hook's delay cell
+FORWARD_SETTINGS := $(shell sed -n 's/^export \(FORWARD_DELAY_[A-Z]*\) *= *\([^ ]*\)$$/\1=\2/p' flow/config.mk)
+
+ECO_ENV = $(FORWARD_SETTINGS) SLOW_ECO_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_ECO_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
   ECO_INPUT=$(ECO_ODB) ECO_OUTPUT=$(ECO_ODB) ECO_RC=$(CURDIR)/flow/set_rc.tcl \
   ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_REPORTS=$(REPORTS) ECO_THREADS=$(THREADS) \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
