@@ -28,9 +28,34 @@ proc extract_and_report {label} {
 }
 lassign [extract_and_report "routed"] setup hold
 
+# Centre each transmit lane's data in its window again on the routed
+# wires. The tree hook centres it on estimated wires, and routing moved
+# the data up to one delay step late. Each step of the delay cell moves the
+# two slacks apart by twice its delay.
+set centred 0
+if {$::env(ECO_MODE) eq "func"} {
+    foreach {clock lane} {tx_fclk0 tx0 tx_fclk1 tx1} {
+        set ports [get_ports [list ${lane}_data* ${lane}_ctrl*]]
+        set late [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $ports] 0] slack]
+        set early [get_property [lindex [find_timing_paths -path_delay min -corner slow -to $ports] 0] slack]
+        set steps [expr {int(round(($early - $late) / (2.0 * $::env(FORWARD_DELAY_STEP))))}]
+        for {set step 0} {$step < $steps} {incr step} {
+            set port_net [get_nets [[[$block findBTerm $clock] getNet] getName]]
+            set driver [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == output"]]
+            unset_dont_touch $driver
+            set delay [insert_buffer -buffer_cell $::env(FORWARD_DELAY_CELL) -net [get_full_name $port_net] \
+                -buffer_name ${clock}_delay -net_name ${clock}_delayed]
+            set_dont_touch [list $driver $delay]
+            incr centred
+        }
+        puts [format "ECO: %s window slack %.1f ps late and %.1f ps early, %d more delay cells" \
+            $clock $late $early [expr {max($steps, 0)}]]
+    }
+}
+
 # Stop here when the routed design meets its margins in this mode
 set repair_setup [expr {"setup" in [split $::env(ECO_REPAIR) ,]}]
-if {(!$repair_setup || $setup >= $::env(ECO_SETUP_MARGIN)) && $hold >= $::env(ECO_HOLD_MARGIN)} {
+if {$centred == 0 && (!$repair_setup || $setup >= $::env(ECO_SETUP_MARGIN)) && $hold >= $::env(ECO_HOLD_MARGIN)} {
     puts "ECO: nothing to repair"
     global_connect
     write_db $::env(ECO_OUTPUT)
