@@ -1,0 +1,65 @@
+Rebuild repeatability
+=====================
+
+The earlier clock tree record reported that identical rebuilds gave close
+but not identical layouts, and that global routing ended with 0 to 5 gcell
+edges over their reserve from run to run. This record tests that claim
+with two builds of one commit, each from an empty build folder in a clean
+checkout of its own, at the pinned 8 threads.
+
+Two clean rebuilds of 14c18db
+-----------------------------
+
+Both builds ran ``make finish`` from synthesis to GDS, one after the
+other, in 3.6 minutes each. Every stage's result was compared byte for
+byte, the synthesized netlist first:
+
+==================================  ============  ============
+result                              first build   second build
+==================================  ============  ============
+synthesized netlist                 a6e9041897fa  a6e9041897fa
+floorplan with grid (2_4)           edc3ce03389b  edc3ce03389b
+placement (3_place)                 371acbc7101d  371acbc7101d
+clock trees (4_1_cts)               34f2f7022fd9  34f2f7022fd9
+global route (5_1_grt)              1dbca3712161  1dbca3712161
+detailed route (5_2_route)          a253ca90c00f  a253ca90c00f
+routed ECO (5_4_eco)                94d41fd5ae54  94d41fd5ae54
+final database (6_final.odb)        94d41fd5ae54  94d41fd5ae54
+final DEF                           dc6c13738ae6  dc6c13738ae6
+==================================  ============  ============
+
+The values are the first 12 digits of each file's MD5 sum. All 38 result
+files of the flow are equal but three. The flow's copy of the constraints
+(``1_2_yosys.sdc``) is a one-line wrapper that sources the constraints by
+their absolute path, which names the checkout. The two GDS files differ
+only in the time stamps of their library and structure records (1,048
+bytes), and KLayout's layout comparison finds the two layouts equal, with
+262 cells each. The build folder of the signed-off ``make signoff`` at
+c331f0c, whose flow files are the same, gave the same sums at every stage
+as well.
+
+Because every database is equal, every figure measured on them is equal,
+and no step of the flow was seen to vary at a fixed thread count with
+identical inputs.
+
+Cause of the earlier report
+---------------------------
+
+The runs that the earlier record compared were not rebuilds of one
+commit. Its tenth run and the later ``make signoff`` came from different
+commits, and several runs of that record restarted from stages kept from
+an earlier run (``make clean-after-place`` keeps the placement). Their
+differing layouts and the 0 to 5 gcell edges over reserve therefore came
+from differing inputs.
+
+Two settings could still have changed a rebuild on another machine, and
+both are now pinned:
+
+- The thread count was ``THREADS ?= 8``, which an environment variable
+  named THREADS could override. It is now set in the Makefile, so only
+  make's command line can change it (for a trial run).
+- The routed ECO ran in the layout tool at its own default thread count,
+  which follows the machine. It now runs at the flow's count.
+
+The hand-off views are written at the layout tool's default thread count.
+They are not compared between builds here.
