@@ -19,3 +19,9 @@ route_20_rx_two_buffers,clock_tree_and_routing.rst,route,20,21.8,0.0,11.1,1,0,10
 route_20_a029aba_two_buffers,clock_tree_and_routing.rst,route,20,25.8,0.0,13.7,0,0,,
 route_20_sram_parent,clock_tree_and_routing.rst,route,20,10.6,0.0,0.8,0,0,10398,62478
 route_20_make_signoff,clock_tree_and_routing.rst,route,20,18.1,0.0,1.9,1,0,10306,61553
+route_20_rebuild_a,repeatability.rst,route,20,,,,,0,,
+route_20_rebuild_b,repeatability.rst,route,20,,,,,0,,
+route_20_chased_balance,clock_margins.rst,route,20,,,,,0,,
+route_20_bound_25_balance,clock_margins.rst,route,20,,,,,0,,
+route_20_bound_12,clock_margins.rst,route,20,1.0,0.0,12.0,,0,,
+route_20_a52aa11,clock_margins.rst,route,20,15.7,0.0,14.9,,0,,
