@@ -256,6 +256,9 @@ ci-flow: place-check check-place-bad check-floorplan-bad
 
 OWN_CHECKS := $(if $(shell grep -s '^own-checks:' scripts/checks.mk),own-checks)
 
+# Give SIGNOFF_ARGS=--record to renew runs/signoff.csv from this run
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory clean-flow
@@ -264,7 +267,7 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory route-check
 	status=0; \
-	signoff run signoff/kamet_ntl.toml --out build/signoff/full || status=1; \
+	signoff run signoff/kamet_ntl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks || status=1;,echo "signoff: scripts/checks.mk defines no own-checks target, so no project checks ran";) \
 	exit $$status
 
