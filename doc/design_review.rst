@@ -211,3 +211,82 @@ Second review
        the device, CPort, connection and peer checks. The interface
        specification also requires the length and free-space checks.
      - drops
+
+Block review
+------------
+
+A reading of the signed-off block at c331f0c found the nine faults below.
+The last column names the run or test that decides each, and the status
+stands at the commit that the README's figures come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 44
+
+   * - no.
+     - finding
+     - status
+     - run or test
+   * - B1
+     - Identical rebuilds were said to differ in placement and in global
+       route overflow.
+     - fixed
+     - ``runs/repeatability.rst``: two clean rebuilds of one commit equal
+       at every stage. The variance came from comparing builds of
+       different commits and from a make call that restarted the layout
+       over the ECO's result, which the netlist copy's time stamp caused.
+   * - B2
+     - Scan shift hold at FF (1.9 ps), clk_core skew (59.0 ps) and the
+       spread of receive lane 0 (51.5 ps) sat within a few ps of their
+       limits.
+     - fixed
+     - ``runs/clock_margins.rst``: the capture flops on their own branch
+       from the lane clock port, a bounded tree and SRAM clock buffers.
+       Hold 14.9 ps, skew 43.2 ps, spread 36.9 / 26.0 ps.
+   * - B3
+     - The transmit lanes were constrained with a multicycle path, an
+       exception that the requirements do not allow there.
+     - fixed
+     - ``runs/clock_margins.rst``, transmit lanes: output delays against
+       the forwarded clock's falling edge. The sign-off exceptions check
+       passes with the crossings and reset exceptions alone.
+   * - B4
+     - The power grid draws straps on M5, M6 and M7, which the
+       specification keeps for signals.
+     - open
+     - The grid on M5 to M9 stands. Straps on M8 and M9 with M5 rail
+       collectors were drawn, and the full comparison of grids with their
+       IR figures has not been run. Static IR is 2.57% (16.2 mV) in the
+       sign-off run of the README.
+   * - B5
+     - The credit return was measured from the engine's last word to the
+       lane pins, not from the freeing read to the launch buffer.
+     - fixed
+     - ``tb/kamet_credit_check.sv`` in the min_segments run prints
+       ``FIGURE credit_return_cycles 7`` (limit 8). The run with
+       ``+credit_return_limit=5`` in ``tests/run_bench.sh`` must fail.
+   * - B6
+     - Four of 30 mutants survive: a reassembly write-buffer entry's
+       disconnect match and commit address, and two that change only when
+       a busy or room flag falls.
+     - open
+     - The sign-off mutant check catches 26 of 30 (86.7%, bar 85%).
+       Directed runs for the disconnect sweep and the flag's falling cycle
+       are not yet in.
+   * - B7
+     - The protocol model checks the proposed lane restart rule, not the
+       rule that the merge implements.
+     - open
+     - A model of the implemented rule is not yet in ``make model``.
+   * - B8
+     - Make targets, a CI step and a pending key named the equivalence
+       tool outside ``tools/``.
+     - fixed
+     - Targets ``equivalence`` and ``equivalence-bad``, and the CI step
+       ``equivalence``.
+   * - B9
+     - The layout picture drew every routing layer and hid the floorplan.
+     - fixed
+     - ``doc/layout.png`` (cells coloured by unit, macros and fences
+       outlined) and ``doc/clock_tree.png``, drawn by ``make
+       layout-image`` from the run of the README's figures.

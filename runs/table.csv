@@ -25,3 +25,4 @@ route_20_chased_balance,clock_margins.rst,route,20,,,,,0,,
 route_20_bound_25_balance,clock_margins.rst,route,20,,,,,0,,
 route_20_bound_12,clock_margins.rst,route,20,1.0,0.0,12.0,,0,,
 route_20_a52aa11,clock_margins.rst,route,20,15.7,0.0,14.9,,0,,
+signoff_759d20b,signoff_excerpt.txt,signoff,20,15.7,0.0,14.9,0,0,10396.2,62905
