@@ -68,10 +68,26 @@ follow an ingress segment (see `Bank conflicts`_).
 
 ``utp_tx_room[k]`` is a register output. It is high when CPort k is
 connected, holds at most 221 words, and has at most 4 of its 8
-message-end records in use. The flag lags the queue by up to three
-cycles, so it leaves room for a full segment (32 words) and for three
-words that are accepted but not yet counted. An engine that starts a full
-segment only on a CPort with room is never stalled inside that segment.
+message-end records in use. The queue counts a word in the third cycle
+after its transfer, and the flag follows the counts one cycle later. An
+engine that starts a full segment only on a CPort with room is never
+stalled inside that segment. If it starts the segment in the cycle after
+another word of the same CPort, the segment's last word can wait in the
+ingress for queue space, and ``utp_tx_ready`` stays low until
+segmentation reads that queue.
+
+The flag falls in these clk_core cycles, where the event is in cycle n:
+
+=========================================================  ==============
+event                                                      low from cycle
+=========================================================  ==============
+transfer of the word that takes the queue above 221 words  n + 4
+transfer of the last word of the fifth queued message      n + 4
+the disconnect of CPort k takes effect                     n + 1
+=========================================================  ==============
+
+A word that waits in the ingress behind a word for a full queue is
+counted later by the cycles that it waits.
 
 UTP receive interface (link to engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -515,6 +531,29 @@ STATUS.tag_error.
 Register access during a disconnect: reads return the present state
 (CONFIG bit 25 shows a pending disconnect). Writes of CONFIG and CREDIT
 to that CPort are refused until the disconnect has taken effect.
+
+A pending disconnect takes effect in the first clk_core cycle in which
+neither path holds the CPort. You can see that cycle at
+``utp_tx_room[k]``, which is low from the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - what holds the CPort
+     - the disconnect takes effect in
+   * - nothing
+     - the cycle after the CONFIG write reaches the core, before
+       ``reg_ack`` rises for it
+   * - the arbiter, with the CPort eligible for a grant
+     - one cycle later, or as in the last row when the CPort is granted
+       in that cycle
+   * - the egress, delivering a segment whose last word the engine
+       takes in cycle n
+     - cycle n + 2
+   * - segmentation, reading a granted segment whose last queue read is
+       issued in cycle n
+     - cycle n + 1, before that segment's last word leaves on the lanes
 
 Resets
 ------
