@@ -565,6 +565,38 @@ package kamet_ntl_model_pkg;
       rx_current = -1;
     endfunction
 
+    // Transmit queue contents. The model does not see grants, so these
+    // counts hold only while nothing of the CPort has been granted.
+    function int queued_words(int cport);
+      int total;
+      total = tx_partial[cport].size();
+      foreach (expected_tx[cport][i]) begin
+        total += expected_tx[cport][i].payload.size();
+      end
+      return total;
+    endfunction
+
+    function int queued_ends(int cport);
+      int total;
+      total = 0;
+      foreach (expected_tx[cport][i]) begin
+        total += int'(expected_tx[cport][i].end_of_message);
+      end
+      return total;
+    endfunction
+
+    // utp_tx_room[cport] ROOM_FILL_CYCLES cycles after the words taken so far
+    function bit room(int cport);
+      return connected[cport] && queued_words(cport) <= ROOM_WORDS && queued_ends(cport) <= ROOM_ENDS;
+    endfunction
+
+    // First cycle with utp_tx_room[cport] low when a pending disconnect
+    // waits for the egress, from the cycle in which the engine takes the
+    // last word of the segment in delivery
+    function int room_fall_after_delivery(int last_word_cycle);
+      return last_word_cycle + ROOM_DELIVERY_CYCLES;
+    endfunction
+
     // Credit and backlog queries
 
     function bit backlogged(int cport);

@@ -10,6 +10,13 @@ package kamet_ntl_pkg;
   localparam int FULL_SEGMENT_COST = 33;
   localparam int INFO_VERSION = 1;
 
+  // utp_tx_room limits, and the clk_core cycles from an event to the first
+  // cycle with the flag low
+  localparam int ROOM_WORDS = 221;
+  localparam int ROOM_ENDS = 4;
+  localparam int ROOM_FILL_CYCLES = 4;
+  localparam int ROOM_DELIVERY_CYCLES = 3;
+
   // Lane control codes
   localparam logic [1:0] CODE_IDLE = 2'b00;
   localparam logic [1:0] CODE_DATA = 2'b01;

@@ -230,6 +230,106 @@ module kamet_cases_tb;
     end
   end
 
+  // Time of the first symbol of each segment's last payload word, by source
+  // CPort. Symbols pair up within a run of non-idle symbols.
+  realtime last_payload_time[MAX_CPORTS] = '{default: 0.0};
+  bit lane_second = 1'b0;
+  logic [1:0] lane_code = '0;
+  logic [15:0] lane_first = '0;
+  realtime lane_word_time = 0.0;
+  int lane_cport = -1;
+  int lane_words = 0;
+  int lane_total = 0;
+
+  always @(negedge tx_fclk0) begin
+    logic [31:0] low_half;
+    if ($isunknown({tx0_ctrl, tx0_data}) || rst_tx_n !== 1'b1) begin
+      lane_second = 1'b0;
+      lane_cport = -1;
+    end else if (tx0_ctrl == CODE_IDLE) begin
+      lane_second = 1'b0;
+    end else if (!lane_second) begin
+      lane_second = 1'b1;
+      lane_code = tx0_ctrl;
+      lane_first = tx0_data;
+      lane_word_time = $realtime;
+    end else begin
+      lane_second = 1'b0;
+      low_half = {tx0_data, lane_first};
+      if (lane_code == CODE_START) begin
+        lane_cport = int'(low_half[28:24]);
+        lane_words = 1;
+      end else if (lane_code == CODE_DATA && lane_cport >= 0) begin
+        lane_words++;
+        if (lane_words == 2) begin
+          lane_total = 2 + payload_words(int'(low_half[8:0]));
+        end else if (lane_words == lane_total) begin
+          last_payload_time[lane_cport] = lane_word_time;
+          lane_cport = -1;
+        end
+      end
+    end
+  end
+
+  // Core cycle record for the flag rules. A sample taken at an edge shows
+  // the cycle that the edge ends, and the cycles count as the engine's do.
+  int core_cycle = 0;
+  realtime core_edge_time = 0.0;
+  logic [NUM_CPORTS-1:0] room_before = '0;
+  int room_fall_cycle[NUM_CPORTS] = '{default: -1};
+  realtime room_fall_time[NUM_CPORTS] = '{default: 0.0};
+  int egress_word_cycle[NUM_CPORTS] = '{default: -1};
+  int egress_log_cport = -1;
+  int egress_log[$];
+  int room_watch = -1;
+  int room_checks = 0;
+  bit room_history[$];
+
+  always @(posedge clk_core) begin
+    bit expected;
+    core_cycle++;
+    core_edge_time = $realtime;
+    for (int k = 0; k < NUM_CPORTS; k++) begin
+      if (room_before[k] === 1'b1 && utp_tx_room[k] === 1'b0) begin
+        room_fall_cycle[k] = core_cycle;
+        room_fall_time[k] = $realtime;
+      end
+    end
+    room_before = utp_tx_room;
+    if (utp_rx_valid === 1'b1 && utp_rx_ready === 1'b1 && int'(utp_rx_cport) < NUM_CPORTS) begin
+      egress_word_cycle[utp_rx_cport] = core_cycle;
+      if (int'(utp_rx_cport) == egress_log_cport) begin
+        egress_log.push_back(core_cycle);
+      end
+    end
+    if (room_watch >= 0 && room_history.size() >= ROOM_FILL_CYCLES) begin
+      expected = room_history.pop_front();
+      room_checks++;
+      if (utp_tx_room[room_watch] !== expected) begin
+        report_error($sformatf("utp_tx_room[%0d] is %b in cycle %0d, the model gives %b",
+                               room_watch, utp_tx_room[room_watch], core_cycle, expected));
+      end
+    end
+  end
+
+  // Take the model's flag once the transfers of the cycle are in
+  always @(negedge clk_core) begin
+    if (room_watch >= 0) begin
+      room_history.push_back(model.room(room_watch));
+    end
+  end
+
+  realtime hk_edge_time = 0.0;
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge hk_clk) begin
+    hk_edge_time = $realtime;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
   // Stop early once the error list is long
   always @(posedge hk_clk) begin
     if (error_count > error_limit) begin
@@ -962,6 +1062,318 @@ module kamet_cases_tb;
     end
   endtask
 
+  // Wait for the engine to take every word queued for a CPort
+  task automatic wait_engine(int cport, int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (u_engine.waiting_words(cport) != 0 && cycles < limit_cycles) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (u_engine.waiting_words(cport) != 0) begin
+      report_error($sformatf("the engine still holds %0d words for CPort %0d", u_engine.waiting_words(cport),
+                             cport));
+    end
+  endtask
+
+  // Disconnect a CPort in mid-delivery. The engine stalls inside the
+  // segment until the disconnect is pending, and the model gives the cycle
+  // in which utp_tx_room falls after the segment's last word.
+  task automatic disconnect_in_delivery(int cport, output bit exact);
+    logic [31:0] data;
+    int done_before;
+    int last_word;
+    int predicted;
+    int cycles;
+    u_engine.stall_cport = cport;
+    u_engine.stall_after_words = 6;
+    u_engine.stall_length = 700;
+    done_before = u_engine.segment_done_count;
+    room_fall_cycle[cport] = -1;
+    u_peer.inject(peer_segment_for(cport, 256));
+    cycles = 0;
+    while (u_engine.stall_cport >= 0 && cycles < 2000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (u_engine.stall_cport >= 0) begin
+      report_error($sformatf("the egress stall on CPort %0d never started", cport));
+      u_engine.stall_cport = -1;
+    end
+    disconnect(cport);
+    read_register(config_address(cport), data);
+    if (data[CONFIG_CONNECT] !== 1'b1 || data[CONFIG_PENDING] !== 1'b1 || room_fall_cycle[cport] >= 0) begin
+      report_error($sformatf("CPort %0d in delivery reads CONFIG %08h, utp_tx_room[%0d] fell in cycle %0d",
+                             cport, data, cport, room_fall_cycle[cport]));
+    end
+    cycles = 0;
+    while (u_engine.segment_done_count == done_before && cycles < 2000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    last_word = egress_word_cycle[cport];
+    core_cycles(10);
+    predicted = model.room_fall_after_delivery(last_word);
+    exact = room_fall_cycle[cport] == predicted;
+    if (!exact) begin
+      report_error($sformatf("CPort %0d took its last word in cycle %0d, utp_tx_room[%0d] fell in cycle %0d, the model gives %0d",
+                             cport, last_word, cport, room_fall_cycle[cport], predicted));
+    end
+    wait_disconnect(cport);
+  endtask
+
+  // Falling edges of utp_tx_room against the model: a disconnect held by
+  // the egress and one of an idle CPort on every CPort, a disconnect held
+  // by segmentation, and the queue limits
+  task automatic case_flag_fall();
+    realtime asked;
+    bit exact;
+    int starts_before;
+    int exact_count;
+    int early_count;
+    int cycles;
+    bring_up();
+    write_register(ADDR_DEVICE, 32'(OWN_DEVICE));
+
+    phase("disconnect each CPort inside an egress segment, then once idle");
+    exact_count = 0;
+    early_count = 0;
+    for (int k = 0; k < NUM_CPORTS; k++) begin
+      connect(k, BUFFER_WORDS);
+      disconnect_in_delivery(k, exact);
+      exact_count += int'(exact);
+      connect(k, BUFFER_WORDS);
+      core_cycles(20);
+      room_fall_cycle[k] = -1;
+      asked = $realtime;
+      disconnect(k);
+      if (room_fall_cycle[k] >= 0 && room_fall_time[k] > asked && room_fall_time[k] < ack_rise_time) begin
+        early_count++;
+      end else begin
+        report_error($sformatf("idle CPort %0d: utp_tx_room fell at %0.3f ns, the write was acknowledged at %0.3f ns",
+                               k, room_fall_time[k], ack_rise_time));
+      end
+      wait_disconnect(k);
+    end
+    phase($sformatf("utp_tx_room fell in the model's cycle after the last delivered word on %0d of %0d CPorts, and before the acknowledge when idle on %0d",
+                    exact_count, NUM_CPORTS, early_count));
+
+    // Segmentation holds it until the segment's reads are issued, ahead of
+    // its last word on the lanes. One segment of credit keeps the second
+    // segment back.
+    phase("disconnect CPort 1 while it sends a segment");
+    connect(1, FULL_SEGMENT_COST);
+    u_peer.credit_hold[1] = 1'b1;
+    starts_before = starts[1];
+    room_fall_cycle[1] = -1;
+    u_engine.send(new_message(1, 8 * 64, 1'b1));
+    cycles = 0;
+    while (starts[1] == starts_before && cycles < 2000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    disconnect(1);
+    wait_disconnect(1);
+    core_cycles(200);
+    phase($sformatf("utp_tx_room[1] fell at %0.3f ns, the segment's last word left at %0.3f ns",
+                    room_fall_time[1], last_payload_time[1]));
+    if (starts[1] != starts_before + 1) begin
+      report_error($sformatf("CPort 1 sent %0d segments, expected 1", starts[1] - starts_before));
+    end
+    if (room_fall_cycle[1] < 0 || room_fall_time[1] > last_payload_time[1]) begin
+      report_error("utp_tx_room[1] fell after the last word of the segment being sent");
+    end
+
+    // Without peer credit nothing is granted, so the model knows the queue
+    phase("CPort 4 without peer credit takes 230 words");
+    connect(4, 0);
+    core_cycles(40);
+    room_checks = 0;
+    room_fall_cycle[4] = -1;
+    room_watch = 4;
+    u_engine.send(new_message(4, 8 * 230, 1'b1));
+    cycles = 0;
+    while (u_engine.waiting_words(4) > 6 && cycles < 2000) begin
+      core_cycles(1);
+      cycles++;
+    end
+    core_cycles(20);
+    u_engine.force_cport(4);
+    wait_engine(4, 2000);
+    core_cycles(20);
+    phase($sformatf("utp_tx_room[4] fell in cycle %0d and matched the model in %0d cycles",
+                    room_fall_cycle[4], room_checks));
+    if (room_fall_cycle[4] < 0) begin
+      report_error("utp_tx_room[4] never fell with 230 words queued");
+    end
+    room_watch = -1;
+    room_history.delete();
+    disconnect(4);
+    wait_disconnect(4);
+
+    phase("CPort 4 without peer credit takes six one-word messages");
+    connect(4, 0);
+    core_cycles(40);
+    room_checks = 0;
+    room_fall_cycle[4] = -1;
+    room_watch = 4;
+    for (int i = 0; i < 6; i++) begin
+      u_engine.send(new_message(4, random.range(1, 8), 1'b1));
+    end
+    wait_engine(4, 2000);
+    core_cycles(20);
+    phase($sformatf("utp_tx_room[4] fell in cycle %0d and matched the model in %0d cycles",
+                    room_fall_cycle[4], room_checks));
+    if (room_fall_cycle[4] < 0) begin
+      report_error("utp_tx_room[4] never fell with six message ends queued");
+    end
+    room_watch = -1;
+    room_history.delete();
+    disconnect(4);
+    wait_disconnect(4);
+
+    phase("traffic both ways on CPorts 0 to 7");
+    model.allow_status(STATUS_TX_DROPPED);
+    model.allow_status(STATUS_RX_DROPPED);
+    for (int k = 0; k < 8; k++) begin
+      connect(k, BUFFER_WORDS);
+    end
+    queue_traffic(0, 7, 60, 30);
+    drain(60000);
+    check_cports(0, NUM_CPORTS - 1);
+  endtask
+
+  // Disconnect CPort 6 while its segment C waits in the reassembly write
+  // buffer. The egress reads CPort 2's full segment A, so CPort 2's short
+  // segment B holds the head and C waits behind it. A leading segment P sets
+  // the entry that C's last word takes, and each round moves it on by one
+  // entry and aims the disconnect at another cycle after A's first egress
+  // word. The first pass sweeps the whole wait and its end, the second aims
+  // at the middle of the wait.
+  localparam int BUFFER_ENTRIES = 24;
+  localparam int LANE_WORD_PS = 2744;
+
+  task automatic case_disconnect_buffered();
+    localparam int HOLDER = 2;
+    localparam int VICTIM = 6;
+    localparam int ROUNDS = 48;
+    int period_ps;
+    int tail;
+    int target;
+    int lead_words;
+    int holder_words;
+    int victim_words;
+    int aim;
+    int first_word;
+    int effect;
+    int offset;
+    int on_aim;
+    int earliest;
+    int latest;
+    real flight_ps;
+    real effect_ps;
+    real lane_ns;
+    real edge_ns;
+    real want_ns;
+    real error_ns;
+    real first_ns;
+    real effect_ns;
+    bring_up();
+    write_register(ADDR_DEVICE, 32'(OWN_DEVICE));
+    connect(HOLDER, BUFFER_WORDS);
+    connect(VICTIM, BUFFER_WORDS);
+    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+
+    // First guesses, measured again in every round
+    flight_ps = 119000.0;
+    effect_ps = 14700.0;
+    tail = 0;
+    on_aim = 0;
+    earliest = 1000;
+    latest = -1000;
+    for (int round = 0; round < ROUNDS; round++) begin
+      target = round % BUFFER_ENTRIES;
+      holder_words = 4;
+      victim_words = 1 + round / BUFFER_ENTRIES;
+      // Each segment takes an entry for its descriptor and one per payload word
+      lead_words = (target - tail - 33 - (1 + holder_words) - (1 + victim_words)) % BUFFER_ENTRIES;
+      lead_words = (lead_words + 2 * BUFFER_ENTRIES) % BUFFER_ENTRIES;
+      if (lead_words == 0) begin
+        lead_words = BUFFER_ENTRIES;
+      end
+      aim = round < BUFFER_ENTRIES ? 10 + (round * 5) % 21 : 14 + (round * 5) % 11;
+
+      // Pick the lane edge that puts the request edge where the aim needs it
+      edge_ns = 0.0;
+      lane_ns = 0.0;
+      for (int tries = 0; tries < 20; tries++) begin
+        @(posedge rx_fclk0);
+        lane_ns = $realtime;
+        want_ns = lane_ns + (flight_ps + (lead_words + 2) * LANE_WORD_PS + aim * period_ps - effect_ps) / 1000.0;
+        edge_ns = hk_edge_time + $rtoi((want_ns - hk_edge_time) / (HK_PERIOD_PS / 1000.0) + 0.5) *
+                  (HK_PERIOD_PS / 1000.0);
+        error_ns = edge_ns - want_ns;
+        if (error_ns < 0.7 && error_ns > -0.7 && edge_ns > lane_ns + 5.0) begin
+          break;
+        end
+      end
+
+      egress_log.delete();
+      egress_log_cport = HOLDER;
+      room_fall_cycle[VICTIM] = -1;
+      u_peer.inject(peer_segment_for(HOLDER, 8 * lead_words));
+      u_peer.inject(peer_segment_for(HOLDER, 256));
+      u_peer.inject(peer_segment_for(HOLDER, 8 * holder_words));
+      u_peer.inject(peer_segment_for(VICTIM, 8 * victim_words));
+      if (edge_ns - $realtime > 2.0) begin
+        #((edge_ns - $realtime - 2.0) * 1ns);
+      end
+      disconnect(VICTIM);
+      wait_disconnect(VICTIM);
+      drain(20000);
+      egress_log_cport = -1;
+
+      // Measure where the disconnect fell and refine the guesses
+      if (egress_log.size() != lead_words + 32 + holder_words || room_fall_cycle[VICTIM] < 0) begin
+        report_error($sformatf("round %0d: CPort 2 delivered %0d words, utp_tx_room[6] fell in cycle %0d",
+                               round, egress_log.size(), room_fall_cycle[VICTIM]));
+      end else begin
+        first_word = egress_log[lead_words];
+        effect = room_fall_cycle[VICTIM] - 1;
+        offset = effect - first_word;
+        first_ns = core_edge_time - (core_cycle - first_word) * core_period_ns;
+        effect_ns = core_edge_time - (core_cycle - effect) * core_period_ns;
+        flight_ps = (first_ns - lane_ns) * 1000.0 - (lead_words + 2) * LANE_WORD_PS;
+        effect_ps = (effect_ns - edge_ns) * 1000.0;
+        on_aim += int'(offset >= aim - 2 && offset <= aim + 2);
+        earliest = offset < earliest ? offset : earliest;
+        latest = offset > latest ? offset : latest;
+        phase($sformatf("round %0d: last word of C in entry %0d, disconnect %0d cycles after A's first egress word (aimed at %0d)",
+                        round, target, offset, aim));
+      end
+
+      // CPort 6 comes back empty
+      connect(VICTIM, BUFFER_WORDS);
+      core_cycles(80);
+      check_idle_cport(VICTIM);
+      check_idle_cport(HOLDER);
+      tail = (tail + (1 + lead_words) + 33 + (1 + holder_words) + (1 + victim_words)) % BUFFER_ENTRIES;
+    end
+
+    phase($sformatf("the disconnect fell %0d to %0d cycles after A's first egress word, within 2 cycles of its aim in %0d of %0d rounds",
+                    earliest, latest, on_aim, ROUNDS));
+    if (on_aim < ROUNDS * 3 / 4) begin
+      report_error("the disconnect missed its aim in more than a quarter of the rounds");
+    end
+
+    phase("traffic both ways after the sweep");
+    u_engine.send(new_message(VICTIM, 900, 1'b1));
+    u_peer.send(new_message(VICTIM, 900, 1'b0));
+    u_peer.send(new_message(HOLDER, 600, 1'b0));
+    drain(40000);
+    check_cports(HOLDER, VICTIM);
+  endtask
+
   // Run the case named by the plusargs
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -979,6 +1391,8 @@ module kamet_cases_tb;
       "connect_without_drain": case_connect_without_drain();
       "grant_while_pending": case_grant_while_pending();
       "return_send_and_drop": case_return_send_and_drop();
+      "flag_fall": case_flag_fall();
+      "disconnect_buffered": case_disconnect_buffered();
       default: report_error($sformatf("no case named %s", case_name));
     endcase
     $display("%0d segments out, %0d segments in, %0d credit words out, %0d register accesses",

@@ -62,6 +62,8 @@ else
     "+case=connect_without_drain +seed=3"
     "+case=grant_while_pending +seed=4"
     "+case=return_send_and_drop +seed=5"
+    "+case=flag_fall +seed=7"
+    "+case=disconnect_buffered +seed=8"
   )
 fi
 
