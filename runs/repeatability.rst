@@ -63,3 +63,25 @@ both are now pinned:
 
 The hand-off views are written at the layout tool's default thread count.
 They are not compared between builds here.
+
+Two clean rebuilds on a replaced machine
+----------------------------------------
+
+The machine was replaced after the runs above, with an empty cache. Two
+clean builds ran on it at 8 threads: ``make finish``, ``make
+route-check`` and ``make own-checks`` at b776eff, and ``make signoff``
+at 759d20b, which changes only the sign-off target's arguments. Both
+gave the figures of the a52aa11 build in ``runs/clock_margins.rst``:
+
+==============================  ============  ============
+figure                          b776eff       759d20b
+==============================  ============  ============
+func setup at SS (sign-off)     15.7 ps       15.7 ps
+hold at FF, both modes          14.9 ps       14.9 ps
+clk_core insertion / skew       268.4 / 43.2  268.4 / 43.2
+receive spread, lane 0 / 1      36.9 / 26.0   36.9 / 26.0
+transmit skew, lane 0 / 1       41.1 / 40.9   41.1 / 40.9
+static IR drop                  2.57%         2.57%
+==============================  ============  ============
+
+The stage files of these two builds were not compared byte for byte.
