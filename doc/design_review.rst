@@ -270,9 +270,10 @@ stands at the commit that the README's figures come from.
        disconnect match and commit address, and two that change only when
        a busy or room flag falls.
      - open
-     - The sign-off mutant check catches 26 of 30 (86.7%, bar 85%).
-       Directed runs for the disconnect sweep and the flag's falling cycle
-       are not yet in.
+     - ``runs/mutants.rst``. The case run ``flag_fall`` passes. The case
+       run ``disconnect_buffered`` fails on the RTL (a segment committed
+       one cycle after its CPort's disconnect), so the mutant check stops
+       before counting. The last count was 26 of 30 (86.7%, bar 85%).
    * - B7
      - The protocol model checks the proposed lane restart rule, not the
        rule that the merge implements.
