@@ -7,10 +7,11 @@ LIMIT := 300
 CFLAGS := -O2 -mcx16
 
 # Runs: name, model, and the constants that the run changes
-RUNS := traffic link_reset disconnect foreign pipeline pipeline_no_reset
+RUNS := traffic link_reset disconnect foreign pipeline pipeline_no_reset lane_restart
 FAULTS := connect_without_drain connect_while_unaligned lanes_restart_apart return_foreign_drop \
           grant_while_pending return_cleared_on_send \
-          flaw_ownership flaw_data flaw_order flaw_deadlock
+          flaw_ownership flaw_data flaw_order flaw_deadlock \
+          lane_restart_during_hold
 
 traffic_MODEL := kamet_messages
 traffic_SET := LINK_RESETS=0 DISCONNECTS=0 FOREIGN_SEGMENTS=0
@@ -24,6 +25,8 @@ pipeline_MODEL := kamet_credit_pipeline
 pipeline_SET :=
 pipeline_no_reset_MODEL := kamet_credit_pipeline
 pipeline_no_reset_SET := LINK_RESET=false
+lane_restart_MODEL := kamet_lane_restart
+lane_restart_SET := WORDS=2 TYPES=1 SKEW_CHANGES=false
 
 connect_without_drain_MODEL := kamet_messages
 connect_without_drain_SET := LINK_RESETS=1 DISCONNECTS=0 FOREIGN_SEGMENTS=0 PEER_MESSAGES=0 DRAIN_BEFORE_CONNECT=false
@@ -45,6 +48,8 @@ grant_while_pending_MODEL := kamet_credit_pipeline
 grant_while_pending_SET := MASK_PENDING=false
 return_cleared_on_send_MODEL := kamet_credit_pipeline
 return_cleared_on_send_SET := KEEP_SAME_CYCLE_RETURNS=false
+lane_restart_during_hold_MODEL := kamet_lane_restart
+lane_restart_during_hold_SET := $(lane_restart_SET) WAIT_FOR_HOLD=false
 
 .PHONY: model faults clean
 .SECONDARY:
