@@ -278,7 +278,9 @@ stands at the commit that the README's figures come from.
      - The protocol model checks the proposed lane restart rule, not the
        rule that the merge implements.
      - open
-     - A model of the implemented rule is not yet in ``make model``.
+     - ``lane_restart`` in ``make model`` passes (14.5 million states),
+       and ``lane_restart_during_hold`` finds a restart on unmarked
+       symbols. The counterexamples are not yet case runs.
    * - B8
      - Make targets, a CI step and a pending key named the equivalence
        tool outside ``tools/``.
