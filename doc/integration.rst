@@ -170,7 +170,8 @@ abstract. The first centre is the centre line of the leftmost strap, and
 the span is the strap's extent along its length. The hand-off writes the
 same table from the layout database, and its read-back fails where this
 table differs. The table below comes from ``make handoff`` at commit
-387a727, and the hand-off run at 2765554 read it back unchanged.
+387a727, and the hand-off runs at 2765554 and of release 1.0 read it
+back unchanged.
 
 =====  ===  =========  =====  ======  ============  ======  ================  ========
 layer  net  direction  width  pitch   first centre  straps  span              abstract
@@ -438,13 +439,16 @@ Runs
 =============  ==========================================================================
 run            what it is
 =============  ==========================================================================
-sign-off run   ``make signoff`` from a clean build folder at commit 2765554, the row
-               signoff_2765554 of the run table and its sign-off excerpt
-hand-off run   ``make handoff`` at commit 2765554 on the final results of the sign-off run
+sign-off run   ``make signoff`` in a clean checkout of commit 4c6e83a (release 1.0) with
+               an empty build folder, the row release_1_0_4c6e83a of the run table and
+               its record ``runs/release_1_0.rst``
+hand-off run   ``make handoff`` in that checkout on the final results of the sign-off run
 =============  ==========================================================================
 
-A release run replaces both, and every figure above is then taken again
-from its records.
+Both are the release run of release 1.0. Every figure above was read
+again from its reports and logs, and each equals that of the closure's
+last runs at commit 2765554, whose build was equal to the release build
+at every stage.
 
 What was not checked
 --------------------

@@ -128,3 +128,15 @@ both modes at every corner, clk_core skew at most 54 ps and each lane's
 spread at most 54 ps. The clk_core skew is 51.4 ps, 8.2 ps more than
 with the earlier grid (43.2 ps), so its margin is now the thinnest of
 the three.
+
+The release rebuild at 4c6e83a
+------------------------------
+
+The release run of release 1.0 (``runs/release_1_0.rst``) rebuilt
+commit 4c6e83a in a clean clone with an empty build folder at 8
+threads. Its flow inputs equal those of 2765554, and its synthesized
+netlist, placement, clock tree, routing, final database and final DEF
+have the sums of the 2765554 column above. Only the flow's copy of the
+constraints and the GDS time stamps differ, as before. Its sign-off
+figures equal those of both runs above, and the layout pictures drawn
+from it equal the committed ones byte for byte.

@@ -32,3 +32,4 @@ grid_m8_collectors_3836279,power_grid.rst,route,20,15.2,0.0,9.8,5,0,10527.5,6448
 grid_middle_m8_131ee5d,power_grid.rst,route,20,26.6,0.0,5.5,7,70,10446.3,63634
 grid_middle_m8_387a727,power_grid.rst,route,20,15.0,0.0,10.7,7,0,10654.0,66096
 signoff_2765554,signoff_excerpt.txt,signoff,20,15.0,0.0,10.7,7,0,10654.0,66096
+release_1_0_4c6e83a,release_1_0.rst,signoff,20,15.0,0.0,10.7,7,0,10654.0,66096
