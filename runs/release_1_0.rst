@@ -170,6 +170,20 @@ and which have the same length. The hand-off files compared (both SDC
 files, the SS and FF Liberty views, the LEF, the netlist, the strap
 table and two lane reports) are equal too.
 
+More DRC draws
+--------------
+
+The sign-off DRC deck runs on 130 of the die's 650 windows, drawn by
+the run's seed. After the release run, ``signoff run
+signoff/kamet_ntl.toml --only drc --seed N`` ran on the release build
+for seeds 2 to 9, one after the other, each with its own output folder
+(8 to 9 minutes each). All eight passed, 3 of 3 items each, with 0
+violations, and 57,594 to 60,928 markers in the 13 rules that stock
+blocks break too, which the check does not judge. With the default
+draw of the release run that makes nine draws. They may overlap, and
+which windows they covered was not counted, so part of the die may
+still be unchecked by the deck.
+
 What the release leaves open
 ----------------------------
 
