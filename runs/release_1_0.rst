@@ -23,10 +23,12 @@ command                                                     started        minut
 ``make handoff``                                            21:52:45       1.5       every view written and read
                                                                                      back, "hand-off views pass"
 ``signoff run signoff/kamet_ntl.toml --release``            21:54:14       13.1      SIGNOFF PASS, 29 passed,
-``--out build/signoff/release``                                                      5 not applicable
+                                                                                     5 not applicable
 ==========================================================  =============  ========  ===========================
 
-The sign-off command was version 1.6d in all runs. ``--record`` rewrote
+The release bars ran with ``--out build/signoff/release``, so that
+they kept the sign-off run's reports. The sign-off command was version
+1.6d in all runs. ``--record`` rewrote
 ``runs/signoff.csv`` with the same 16 values that the file already held,
 so the committed file is that run's, and the release bars' record check
 compared the release run's figures with it (18 of 18 items passed).
