@@ -445,6 +445,60 @@ is exempt from the overflow check, because symbols dropped during a
 flush set the flag too. At a skew of 4 symbols or less the buffers do
 not fill.
 
+Lost symbols
+~~~~~~~~~~~~
+
+The data-link partition delivers every symbol that the peer sends, so a
+lost symbol is a fault of the link below the block. It reads as an idle
+symbol in the place of the lost one. The merge limits what such a fault
+can do, as follows.
+
+From release 1.1 on, each capture unit follows the word phase of its
+lane. A start or credit symbol is the first symbol of a word. A data
+symbol is the second symbol of a word when it follows a first symbol,
+and the first symbol of a data word when it follows a second symbol or
+an idle symbol. An idle symbol where a second symbol is due means that
+the lane lost that symbol. The capture unit then flags the next symbol
+that it stores, exactly as after an overflow, and the merge disagrees
+when that symbol reaches it.
+
+The outcome of each fault while the lanes are aligned:
+
+================================================  ===================================================  ==============================
+fault                                             what the merge sees                                  outcome
+================================================  ===================================================  ==============================
+lane 0 loses the first symbol of a start or       data on lane 0 against start or credit on lane 1     disagreement at the first pair
+credit word                                       in a first pair
+lane 0 loses the second symbol of a start or      lane 0's next stored symbol, flagged                 disagreement at the second
+credit word                                                                                            pair
+a word is cut short by an idle symbol on one      that lane's next stored symbol, flagged              disagreement at the second
+lane                                                                                                   pair
+a word is cut short by an idle symbol on both     both lanes' next stored symbols, flagged             disagreement at the second
+lanes                                                                                                  pair
+================================================  ===================================================  ==============================
+
+Every disagreement acts as stated above. The word that lost a symbol is
+never emitted, so no credit word is applied and no segment word is
+written with halves of two words. A credit word that lost a symbol is
+discarded, and its count is lost until its CPort is connected again.
+Where the lost symbol was the last one before an idle run, the
+disagreement comes with the next word, which is discarded as well.
+
+The merge can't see the loss of a data word's first symbol, because it
+looks like an idle symbol between two words. The lane is then one symbol
+out of phase until its next idle, start or credit symbol, and the words
+in between join halves of two words. Neither release protects against
+that fault.
+
+Release 1.0 has no phase check. There, the merge takes a lane's next
+stored symbol as the lost second symbol. When that symbol is the first
+symbol of a data word, the pair agrees and the word joins halves of two
+words. A credit word that lost its second symbol on lane 0 takes bits
+31:16 (its destination and source CPort) from the next word, so its
+count can be added to another CPort's peer credit. The lanes then stay
+one symbol apart until a start or credit symbol on the late lane meets a
+data symbol and disagrees.
+
 Transmit
 --------
 
@@ -621,7 +675,7 @@ of a CPort at or above N.
 ===============  ==========  ======  =========================================
 address          name        access  fields
 ===============  ==========  ======  =========================================
-0x000            INFO        RO      4:0 N; 15:8 version (0x01)
+0x000            INFO        RO      4:0 N; 15:8 version (see `Revisions`_)
 0x001            DEVICE      RW      7:0 own device ID
 0x002            STATUS      W1C     sticky event bits, below
 0x003            LINK        RO      0 link reset in progress; 1 receive lanes aligned (see `Lane alignment`_)
@@ -647,3 +701,17 @@ set while the CPort is connected, during a link reset or while LINK bit
 pending, is refused: it changes nothing and sets STATUS.refused. A
 CONFIG write with bit 24 clear to a disconnected CPort sets its peer
 device, peer CPort and class and leaves it disconnected.
+
+Revisions
+---------
+
+INFO bits 15:8 tell the revisions apart. Release 1.1 is release 1.0
+with a layout ECO, so both have the same ports and pins.
+
+========  ============  =================================================
+release   INFO 15:8     difference from the release before
+========  ============  =================================================
+1.0       0x01          first release
+1.1       0x02          each capture unit flags a symbol lost in the
+                        middle of a word (`Lost symbols`_)
+========  ============  =================================================
