@@ -286,3 +286,6 @@ model-faults:
 
 # Hand-off views
 include flow/handoff.mk
+
+# Release 1.1 layout ECO
+include flow/eco1.mk
