@@ -480,19 +480,34 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 Static IR drop is limited to 3% on each of VDD and VSS at the SS corner
-(0.63 V), which is 18.9 mV per rail. The analysis counts 2.0 mW for
-each SRAM with all 40 active, 80 mW or 127 mA in total, and adds the
-cells' power from the workload's activity on the final netlist. The
-macros alone therefore ask for an effective grid resistance below
-18.9 mV / 127 mA = 0.15 ohm from the M9 pins to the loads.
+(0.63 V), which is 18.9 mV per rail. The sign-off analysis loads every
+instance with its power at the workload, from the workload's activity on
+the final netlist. Each SRAM gets the 2.0 mW of the specification on top
+of its own power from its Liberty view, which is typical-only, so the
+SRAM figures are estimates.
 
-The cells draw about 157 mW at the workload, 250 mA over the 29,500 um2
-of rows, or 8.5 uA/um2. A rail feeds a band 0.54 um high, so it carries
-4.6 uA per um of its length. With a stack of its net every 10.588 um,
-and 28 ohm/um for the M1 and M2 rails together, the drop along a rail
-between two stacks is at most 4.6 uA/um x 28 ohm/um x 10.588^2 / 8 =
-1.8 mV. The rest of the budget covers the stacks, the SRAM pins and the
-collectors under M8.
+The sign-off run of release 1.0 (commit 4c6e83a, from an empty build
+folder) gives these figures at the workload:
+
+==========================  ========  =========
+load                        power     at 0.63 V
+==========================  ========  =========
+40 SRAMs, Liberty view      132.2 mW  210 mA
+40 SRAMs, 2.0 mW each       80.0 mW   127 mA
+standard cells              26.0 mW   41 mA
+total                       238.2 mW  378 mA
+==========================  ========  =========
+
+The SRAMs therefore ask for an effective grid resistance below
+18.9 mV / 337 mA = 0.056 ohm from the M9 pins to their pins.
+
+The cells' 41 mA spread over the 29,500 um2 of rows is 1.4 uA/um2. A
+rail feeds a band 0.54 um high, so it carries 0.76 uA per um of its
+length. With a stack of its net every 10.588 um, and 28 ohm/um for the
+M1 and M2 rails together, the drop along a rail between two stacks is at
+most 0.76 uA/um x 28 ohm/um x 10.588^2 / 8 = 0.3 mV. The rest of the
+budget covers the stacks, the SRAM pins and the collectors under M8,
+which carry the SRAMs' current.
 
 The run record Power grid compares the grids that were tried. Their
 sign-off drops, each on its own build, were:
