@@ -53,7 +53,7 @@ $(ECO1_NETLIST): $(ECO1_STAMP) $(wildcard constraints/*.sdc) tools/synth.tcl
 	$(SYNTH_RUN) 2>&1 | tee $(ECO1_SYNTH)/synth.log
 
 # ECO stage on the routed release 1.0 design
-ECO1_START := $(RESULTS)/6_final.odb
+ECO1_START := $(BUILD)/results/asap7/kamet_ntl/base/6_final.odb
 ECO1_ENV = SLOW_ECO_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_ECO_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
   ECO_START=$(ECO1_START) ECO_OUTPUT=$(ECO1_RESULTS)/5_route.odb ECO_REGISTERS=$(ECO1_SYNTH)/registers.tsv \
   ECO_SDC=$(CURDIR)/constraints/kamet_ntl_func.sdc ECO_RC=$(CURDIR)/flow/set_rc.tcl \
@@ -78,3 +78,59 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb
 	rm -f $(ECO1_RESULTS)/6_*
 	$(ECO1_ORFS) do-finish
 	$(ECO1_ORFS) do-gds
+
+# The project's checks on the ECO's database, in a folder of their own.
+# The floorplan is release 1.0's, which the utilization check reads.
+ECO1_CHECKS := $(CURDIR)/build/checks_eco1
+ECO1_CHECK_VARS = RESULTS=$(ECO1_RESULTS) CHECKS=$(ECO1_CHECKS) RTL_FILES="$(addprefix build/eco1/source/,$(RTL_FILES))"
+
+.PHONY: eco1-own-checks eco1-equivalence
+eco1-own-checks: $(ECO1_RESULTS)/6_final.gds
+	ln -sf ../base/2_1_floorplan.odb $(ECO1_RESULTS)/2_1_floorplan.odb
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_VARS)
+
+# Equivalence of the ECO's netlist with the patched RTL. The hints are
+# the inner stages of the synthesis of that RTL.
+eco1-equivalence: $(ECO1_RESULTS)/6_final.gds $(ECO1_NETLIST)
+	$(MAKE) --no-print-directory $(ECO1_CHECKS)/netlist/6_final.v $(ECO1_CHECKS)/chains_6_final.txt $(ECO1_CHECK_VARS)
+	mkdir -p $(ECO1_CHECKS)/pending
+	rm -f $(ECO1_CHECKS)/pending/equivalence.txt
+	EQUIV_TOP=$(TOP) EQUIV_RTL="$(ECO1_RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	  EQUIV_STAGES=$(ECO1_SYNTH)/stages EQUIV_CLOCKS="clk_core rx_fclk0 rx_fclk1 tx_clk hk_clk" \
+	  EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=1800 EQUIV_THREADS=4 \
+	  EQUIV_DIR=$(ECO1_CHECKS)/equivalence EQUIV_NETLIST=$(ECO1_CHECKS)/netlist/6_final.v \
+	  $(EQUIV_RUN) 2>&1 | tee $(ECO1_CHECKS)/equivalence.log || \
+	  { echo "equivalence  ECO 1 netlist not proved equal to the patched RTL" > $(ECO1_CHECKS)/pending/equivalence.txt; exit 1; }
+
+# The ECO from its start: the patched copy, its synthesis, the ECO stage
+# and the final stage
+.PHONY: eco1-build eco1-signoff
+eco1-build:
+	rm -rf $(ECO1) $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
+	$(MAKE) --no-print-directory eco1-source eco1-synth
+	$(MAKE) --no-print-directory eco1-finish
+
+# Sign-off of release 1.1, and the project's checks on its database
+ECO1_SIGNOFF_ARGS ?=
+eco1-signoff: eco1-build
+	status=0; \
+	signoff run signoff/kamet_ntl_eco1.toml $(ECO1_SIGNOFF_ARGS) --out build/signoff/eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	exit $$status
+
+# Hand-off views: release 1.1 from the ECO's database, and release 1.0
+# on request, each in a folder of its own
+.PHONY: handoff handoff-1.0
+handoff: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff-views RESULTS=$(ECO1_RESULTS) HANDOFF=$(CURDIR)/build/handoff
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(CURDIR)/build/handoff_1_0
+
+# Continuous integration: the ECO on the routed design of the flow, and
+# the equivalence proof of its netlist
+.PHONY: eco1-ci
+eco1-ci:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco1-build
+	$(MAKE) --no-print-directory eco1-equivalence

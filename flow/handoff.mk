@@ -11,8 +11,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/kamet_ntl,.gds .lef .v _supply_straps.tx
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/kamet_ntl_$(mode).sdc)
 LANE_REPORTS := $(foreach check,rx_spread tx_skew,$(foreach lane,0 1,$(HANDOFF)/kamet_ntl_$(check)_lane$(lane).rpt))
 
-.PHONY: handoff handoff-check
-handoff: $(HANDOFF_VIEWS) $(LANE_REPORTS)
+.PHONY: handoff-views handoff-check
+handoff-views: $(HANDOFF_VIEWS) $(LANE_REPORTS)
 	$(MAKE) --no-print-directory handoff-check
 
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.spef:

@@ -35,6 +35,12 @@ step flow make ci-flow
 # Prove the flow's last netlist equal to the RTL, and see the proof fail on a wrong netlist
 step equivalence make equivalence equivalence-bad
 
+# Check the patched sources of release 1.1, run its ECO on the routed design
+# and prove the ECO's netlist equal to the patched RTL
+step eco-bench bash -c "make --no-print-directory eco1-source && \
+  signoff run signoff/kamet_ntl_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-bench"
+step eco make eco1-ci
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
