@@ -74,10 +74,15 @@ ECO1_FINAL := $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_RES
 
 .PHONY: eco1-finish
 eco1-finish: $(ECO1_RESULTS)/6_final.gds
+
+# A check that runs on the ECO's results names them as its RESULTS, and
+# then takes the final stage as built
+ifneq ($(RESULTS),$(ECO1_RESULTS))
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb
 	rm -f $(ECO1_RESULTS)/6_*
 	$(ECO1_ORFS) do-finish
 	$(ECO1_ORFS) do-gds
+endif
 
 # The project's checks on the ECO's database, in a folder of their own.
 # The floorplan is release 1.0's, which the utilization check reads.
