@@ -251,7 +251,8 @@ ci-flow: place-check check-place-bad check-floorplan-bad
 	$(MAKE) --no-print-directory check-route-bad
 
 # Sign-off: every result from a clean build to GDS, the whole sign-off run
-# and the project's own checks
+# and the project's own checks, for release 1.0 and then for the ECO of
+# release 1.1 on its database
 -include scripts/checks.mk
 
 OWN_CHECKS := $(if $(shell grep -s '^own-checks:' scripts/checks.mk),own-checks)
@@ -269,6 +270,7 @@ signoff:
 	status=0; \
 	signoff run signoff/kamet_ntl.toml $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(if $(OWN_CHECKS),$(MAKE) --no-print-directory own-checks || status=1;,echo "signoff: scripts/checks.mk defines no own-checks target, so no project checks ran";) \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 .PHONY: clean-flow
