@@ -7,11 +7,12 @@ LIMIT := 300
 CFLAGS := -O2 -mcx16
 
 # Runs: name, model, and the constants that the run changes
-RUNS := traffic link_reset disconnect foreign pipeline pipeline_no_reset lane_restart
+RUNS := traffic link_reset disconnect foreign pipeline pipeline_no_reset lane_restart \
+        lane_loss lost_first_1_0
 FAULTS := connect_without_drain connect_while_unaligned lanes_restart_apart return_foreign_drop \
           grant_while_pending return_cleared_on_send \
           flaw_ownership flaw_data flaw_order flaw_deadlock \
-          lane_restart_during_hold
+          lane_restart_during_hold lost_second_1_0 cut_one_lane_1_0 cut_both_lanes_1_0
 
 traffic_MODEL := kamet_messages
 traffic_SET := LINK_RESETS=0 DISCONNECTS=0 FOREIGN_SEGMENTS=0
@@ -27,6 +28,12 @@ pipeline_no_reset_MODEL := kamet_credit_pipeline
 pipeline_no_reset_SET := LINK_RESET=false
 lane_restart_MODEL := kamet_lane_restart
 lane_restart_SET := WORDS=2 TYPES=1 SKEW_CHANGES=false
+lane_loss_MODEL := kamet_lane_restart
+lane_loss_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
+                 LOSE_FIRST=true LOSE_SECOND=true CUT_ONE=true CUT_BOTH=true
+lost_first_1_0_MODEL := kamet_lane_restart
+lost_first_1_0_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
+                      LOSE_FIRST=true PHASE_CHECK=false
 
 connect_without_drain_MODEL := kamet_messages
 connect_without_drain_SET := LINK_RESETS=1 DISCONNECTS=0 FOREIGN_SEGMENTS=0 PEER_MESSAGES=0 DRAIN_BEFORE_CONNECT=false
@@ -50,6 +57,15 @@ return_cleared_on_send_MODEL := kamet_credit_pipeline
 return_cleared_on_send_SET := KEEP_SAME_CYCLE_RETURNS=false
 lane_restart_during_hold_MODEL := kamet_lane_restart
 lane_restart_during_hold_SET := $(lane_restart_SET) WAIT_FOR_HOLD=false
+lost_second_1_0_MODEL := kamet_lane_restart
+lost_second_1_0_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
+                       LOSE_SECOND=true PHASE_CHECK=false
+cut_one_lane_1_0_MODEL := kamet_lane_restart
+cut_one_lane_1_0_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
+                        CUT_ONE=true PHASE_CHECK=false
+cut_both_lanes_1_0_MODEL := kamet_lane_restart
+cut_both_lanes_1_0_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
+                          CUT_BOTH=true PHASE_CHECK=false
 
 .PHONY: model faults clean
 .SECONDARY:

@@ -18,9 +18,21 @@ const
   SKEW_CHANGES : true;
   TRANSMIT_RESETS : 0;
   LANE_RESETS : 0;
-  SLIPS : 0;
-  TRUNCATIONS : 0;
   FILL_ALLOWED : false;
+  QUIET_START : false;
+
+  -- Lost symbols, each read as an idle symbol in its place. LOSE_FIRST and
+  -- LOSE_SECOND lose a symbol of a start or credit word on lane 0, CUT_ONE
+  -- the second symbol of a word on lane 1 or of a data word on lane 0, and
+  -- CUT_BOTH the second symbol of any word on both lanes.
+  LOSSES : 0;
+  LOSE_FIRST : false;
+  LOSE_SECOND : false;
+  CUT_ONE : false;
+  CUT_BOTH : false;
+
+  -- Word phase check of the capture units, from release 1.1 on
+  PHASE_CHECK : true;
 
   -- Parts of the merge's rule. Set one to false to see what it guards.
   WAIT_FOR_HOLD : true;
@@ -28,18 +40,22 @@ const
   RESYNC_ON_OVERFLOW : true;
   EXEMPT_RESTART_PAIR : true;
 
-  TRUNCATE : 4;
+  -- Rule parameters that the run can use, so that unused ones cost no time
+  LAST_MODE : SKEW_CHANGES ? 2 : 0;
+  LAST_LOSS : LOSSES > 0 ? 3 : 0;
 
 type
   lane_t : 0..1;
   code_t : enum { IDLE, DATA, CREDIT, START };
   seq_t : 0..WORDS-1;
+  loss_t : enum { KEPT, LANE0, LANE1, BOTH };
 
   symbol_t : record
     code : code_t;
     seq : seq_t;
     second : boolean;
     paused : boolean;
+    lost : loss_t;
   end;
 
   entry_t : record
@@ -54,7 +70,7 @@ type
   ahead_t : -(MAX_SKEW+2)..MAX_SKEW+2;
   queue_index_t : 0..MAX_SKEW+1;
   mode_t : enum { NORMAL, STRETCH, SHRINK };
-  pick_t : 0..TRUNCATE;
+  pick_t : 0..3;
 
   capture_t : record
     -- lane side
@@ -64,6 +80,7 @@ type
     idle_run : boolean;
     overflow : boolean;
     overrun : boolean;
+    second_due : boolean;
     request1 : boolean;
     request2 : boolean;
     acknowledge : boolean;
@@ -74,7 +91,6 @@ type
     read_seen : pointer_t;
     entries : array [slot_t] of entry_t;
     last_idle : boolean;
-    slip_armed : boolean;
 
     -- core side
     acknowledge1 : boolean;
@@ -111,17 +127,16 @@ var
   phase : 0..LANE_PERIOD-1;
   word_open : boolean;
   open_seq : seq_t;
+  open_head : boolean;
   next_seq : 0..WORDS;
-  must_head : boolean;
   quiet_idles : 0..PAUSE;
   settled : boolean;
-  slipped : boolean;
+  lost : boolean;
   last_delivered : seq_t;
 
   transmit_resets_left : 0..TRANSMIT_RESETS;
   lane_resets_left : 0..LANE_RESETS;
-  slips_left : 0..SLIPS;
-  truncations_left : 0..TRUNCATIONS;
+  losses_left : 0..LOSSES;
 
   core_wait : 0..CORE_PERIOD;
   lane_wait : array [lane_t] of 0..LANE_PERIOD;
@@ -177,6 +192,29 @@ begin
   end;
 end;
 
+-- A word that a reset, a lost symbol or an overflow cuts need not arrive
+procedure forget_pauses ();
+begin
+  for l : lane_t do
+    for s : slot_t do
+      if !isundefined(lane[l].entries[s].symbol.code) then
+        lane[l].entries[s].symbol.paused := false;
+      end;
+    end;
+    if !isundefined(first[l].symbol.code) then
+      first[l].symbol.paused := false;
+    end;
+  end;
+  for i : queue_index_t do
+    if i < queue_length() then
+      if queue[i].code != IDLE then
+        queue[i].paused := false;
+      end;
+    end;
+  end;
+  quiet_idles := 0;
+end;
+
 function word_code (pick : pick_t) : code_t;
 begin
   switch pick
@@ -187,18 +225,18 @@ begin
 end;
 
 -- TYPES 1 sends credit words only, 2 adds data words, 3 adds start words
-function pick_ok (pick : pick_t; open : boolean) : boolean;
+function pick_ok (pick : pick_t) : boolean;
 begin
-  if open then
-    return pick = 0 | (pick = TRUNCATE & truncations_left > 0);
+  if word_open | pick = 0 then
+    return pick = 0;
   end;
-  if pick = 0 then
-    return true;
-  end;
-  if pick = TRUNCATE | next_seq = WORDS then
+  if next_seq = WORDS then
     return false;
   end;
-  if must_head & pick = 1 then
+  if QUIET_START & next_seq = 0 & quiet_idles < PAUSE then
+    return false;
+  end;
+  if pick = 1 & next_seq = 0 then
     return false;
   end;
   switch TYPES
@@ -208,24 +246,41 @@ begin
   endswitch;
 end;
 
+-- Every lost symbol is followed by a word, since without one the merge
+-- waits for a second symbol, as it should.
+function loss_ok (pick : pick_t; loss : loss_t) : boolean;
+begin
+  if loss = KEPT then
+    return true;
+  end;
+  if losses_left = 0 then
+    return false;
+  end;
+  if word_open then
+    if !ENDLESS & open_seq = WORDS - 1 then
+      return false;
+    end;
+    switch loss
+    case LANE0: return (open_head & LOSE_SECOND) | (!open_head & CUT_ONE);
+    case LANE1: return CUT_ONE;
+    else return CUT_BOTH;
+    endswitch;
+  end;
+  return LOSE_FIRST & loss = LANE0 & pick >= 2 & (ENDLESS | next_seq < WORDS - 1);
+end;
+
 -- Write the next symbol of the stream
-procedure generate (pick : pick_t; var symbol : symbol_t);
+procedure generate (pick : pick_t; loss : loss_t; var symbol : symbol_t);
 begin
   undefine symbol;
   if word_open then
-    if pick = TRUNCATE then
-      symbol.code := IDLE;
-      truncations_left := truncations_left - 1;
-      must_head := true;
-      count_idle();
-    else
-      symbol.code := DATA;
-      symbol.seq := open_seq;
-      symbol.second := true;
-      symbol.paused := false;
-    end;
+    symbol.code := DATA;
+    symbol.seq := open_seq;
+    symbol.second := true;
+    symbol.paused := false;
     word_open := false;
     undefine open_seq;
+    undefine open_head;
   elsif pick = 0 then
     symbol.code := IDLE;
     count_idle();
@@ -241,13 +296,24 @@ begin
     symbol.paused := is_head(symbol.code) & quiet_idles = PAUSE;
     word_open := true;
     open_seq := symbol.seq;
-    must_head := false;
+    open_head := is_head(symbol.code);
     quiet_idles := 0;
+  end;
+
+  if symbol.code != IDLE then
+    symbol.lost := loss;
+  end;
+  if loss != KEPT then
+    losses_left := losses_left - 1;
+    lost := true;
+    settled := false;
+    symbol.paused := false;
+    forget_pauses();
   end;
 end;
 
 -- Take the lane's next symbol from the queue, or write a new one
-procedure take (l : lane_t; pick : pick_t; var symbol : symbol_t);
+procedure take (l : lane_t; pick : pick_t; loss : loss_t; var symbol : symbol_t);
 var
   length : 0..MAX_SKEW+2;
 begin
@@ -259,7 +325,7 @@ begin
     end;
     undefine queue[MAX_SKEW+1];
   else
-    generate(pick, symbol);
+    generate(pick, loss, symbol);
     queue[length] := symbol;
   end;
   if l = 0 then
@@ -291,79 +357,66 @@ begin
          skew_ok(l, consumed);
 end;
 
-function emit_ok (l : lane_t; mode : mode_t; pick : pick_t) : boolean;
+function emit_ok (l : lane_t; mode : mode_t; pick : pick_t; loss : loss_t) : boolean;
 begin
   switch mode
   case NORMAL:
     if lags(l) then
-      return pick = 0;
+      return pick = 0 & loss = KEPT;
     end;
-    return pick_ok(pick, word_open);
+    return pick_ok(pick) & loss_ok(pick, loss);
   case STRETCH:
-    return pick = 0 & change_ok(l, 0);
+    return pick = 0 & loss = KEPT & change_ok(l, 0);
   case SHRINK:
     if !change_ok(l, 2) then
       return false;
     end;
     if lags(l) & queue_length() >= 2 then
-      return pick = 0;
+      return pick = 0 & loss = KEPT;
     end;
-    return pick_ok(pick, false);
+    return !word_open & pick_ok(pick) & loss_ok(pick, loss);
   endswitch;
   return false;
 end;
 
 -- Shrinking skips one idle, stretching repeats one
-procedure emit (l : lane_t; mode : mode_t; pick : pick_t; var symbol : symbol_t);
+procedure emit (l : lane_t; mode : mode_t; pick : pick_t; loss : loss_t; var symbol : symbol_t);
 var
   skipped : symbol_t;
 begin
   switch mode
   case NORMAL:
-    take(l, pick, symbol);
+    take(l, pick, loss, symbol);
   case STRETCH:
     undefine symbol;
     symbol.code := IDLE;
   case SHRINK:
-    take(l, 0, skipped);
-    take(l, pick, symbol);
+    take(l, 0, KEPT, skipped);
+    take(l, pick, loss, symbol);
   endswitch;
   lane[l].last_idle := symbol.code = IDLE;
 end;
 
--- Checks
-
--- A word that a reset, a slip or an overflow cuts need not arrive
-procedure forget_pauses ();
+-- The lane reads a lost symbol as an idle symbol
+function lost_on (l : lane_t; symbol : symbol_t) : boolean;
 begin
-  for l : lane_t do
-    for s : slot_t do
-      if !isundefined(lane[l].entries[s].symbol.code) then
-        lane[l].entries[s].symbol.paused := false;
-      end;
-    end;
-    if !isundefined(first[l].symbol.code) then
-      first[l].symbol.paused := false;
-    end;
+  if symbol.code = IDLE then
+    return false;
   end;
-  for i : queue_index_t do
-    if i < queue_length() then
-      if queue[i].code != IDLE then
-        queue[i].paused := false;
-      end;
-    end;
-  end;
-  quiet_idles := 0;
+  return symbol.lost = BOTH | (l = 0 & symbol.lost = LANE0) | (l = 1 & symbol.lost = LANE1);
 end;
+
+-- Checks
 
 procedure check_kept (e : entry_t);
 begin
   assert !e.symbol.paused "word after a pause of PAUSE idle symbols is discarded";
 end;
 
+-- After a lost symbol the pair can differ, but the merge must not restart on it
 procedure check_restart (low : entry_t; high : entry_t);
 begin
-  if !slipped then
+  if !lost | (is_head(low.symbol.code) & low.symbol.code = high.symbol.code) then
     assert low.symbol.seq = high.symbol.seq & low.symbol.second = high.symbol.second
       "restart pair holds two different symbols";
     if is_head(low.symbol.code) then
@@ -380,26 +433,11 @@ begin
           low.symbol.seq = low_first.symbol.seq & high.symbol.seq = low_first.symbol.seq &
           !low_first.symbol.second & !high_first.symbol.second &
           low.symbol.second & high.symbol.second;
-  if slipped then
-    -- A slipped second symbol can join the next word's first symbol
-    -- unnoticed, so after a slip only each pair with a start or credit
-    -- symbol must hold one symbol of one word.
-    if is_head(low_first.symbol.code) | is_head(high_first.symbol.code) then
-      assert low_first.symbol.seq = high_first.symbol.seq &
-             !low_first.symbol.second & !high_first.symbol.second
-        "start or credit symbol paired with a symbol of another word";
-    end;
-    if is_head(low.symbol.code) | is_head(high.symbol.code) then
-      assert low.symbol.seq = high.symbol.seq & low.symbol.second = high.symbol.second
-        "start or credit symbol paired with a symbol of another word";
-    end;
-  else
-    assert same "merged word joins halves of different words or symbols";
-    if !ENDLESS & !isundefined(last_delivered) then
-      assert low_first.symbol.seq = last_delivered + 1 "word lost while the lanes stay aligned";
-    end;
-    last_delivered := low_first.symbol.seq;
+  assert same "merged word joins halves of different words or symbols";
+  if !ENDLESS & !isundefined(last_delivered) then
+    assert low_first.symbol.seq = last_delivered + 1 "word lost while the lanes stay aligned";
   end;
+  last_delivered := low_first.symbol.seq;
 end;
 
 -- Core clock edge
@@ -478,6 +516,11 @@ begin
     if gap_seen & both then
       check_restart(head[0], head[1]);
     end;
+
+    -- Show that a run with losses reaches both outcomes
+    cover LOSSES = 0 | (lost & aligned & (overflow | (both & disagree)))
+      "lanes resynchronize after a lost symbol";
+    cover LOSSES = 0 | (lost & deliver) "word taken after a lost symbol";
     if !aligned & !gap_seen then
       for l : lane_t do
         if pop[l] then
@@ -622,7 +665,7 @@ end;
 
 -- Lane clock edge
 
-procedure lane_edge (l : lane_t; mode : mode_t; pick : pick_t;
+procedure lane_edge (l : lane_t; mode : mode_t; pick : pick_t; loss : loss_t;
                      request_view : boolean; read_view : pointer_t);
 var
   symbol : symbol_t;
@@ -631,12 +674,16 @@ var
   used : pointer_t;
   free : 0..DEPTH;
   store : boolean;
-  slip : boolean;
   settled_now : boolean;
   old_request : boolean;
   entry : entry_t;
 begin
-  emit(l, mode, pick, symbol);
+  emit(l, mode, pick, loss, symbol);
+  if lost_on(l, symbol) then
+    undefine symbol;
+    symbol.code := IDLE;
+  end;
+  undefine symbol.lost;
   nonidle := symbol.code != IDLE;
 
   if lane[l].in_reset then
@@ -645,6 +692,7 @@ begin
     lane[l].idle_run := false;
     lane[l].overflow := false;
     lane[l].overrun := false;
+    lane[l].second_due := false;
     lane[l].request1 := true;
     lane[l].request2 := true;
     lane[l].acknowledge := true;
@@ -662,15 +710,8 @@ begin
       assert used <= DEPTH "capture buffer pointers more than DEPTH apart";
       free := DEPTH - used;
     end;
-    slip := nonidle & free > 0 & lane[l].slip_armed;
-    store := nonidle & free > 0 & !slip;
+    store := nonidle & free > 0;
 
-    if slip then
-      lane[l].slip_armed := false;
-      slipped := true;
-      settled := false;
-      forget_pauses();
-    end;
     if nonidle & !hold & free = 0 then
       assert FILL_ALLOWED "capture buffer overflows at a skew within the bound";
       lane[l].overrun := true;
@@ -688,12 +729,17 @@ begin
       lane[l].entries[lane[l].write_pointer % DEPTH] := entry;
     end;
 
-    -- Flag the next stored symbol after a drop
+    -- Flag the next stored symbol after a drop or a lost symbol
     if store then
       lane[l].overflow := false;
       lane[l].overrun := false;
-    elsif nonidle & !slip then
+    elsif nonidle | lane[l].second_due then
       lane[l].overflow := true;
+    end;
+
+    -- Follow the word phase
+    if PHASE_CHECK then
+      lane[l].second_due := nonidle & (is_head(symbol.code) | !lane[l].second_due);
     end;
 
     -- Count the idle run
@@ -765,10 +811,10 @@ begin
   word_open := false;
   undefine open_seq;
   next_seq := 0;
-  must_head := false;
+  undefine open_head;
   quiet_idles := 0;
   settled := true;
-  slipped := false;
+  lost := false;
   undefine last_delivered;
 
   for l : lane_t do
@@ -778,6 +824,7 @@ begin
     lane[l].idle_run := true;
     lane[l].overflow := false;
     lane[l].overrun := false;
+    lane[l].second_due := false;
     lane[l].request1 := true;
     lane[l].request2 := true;
     lane[l].acknowledge := true;
@@ -790,7 +837,6 @@ begin
       undefine lane[l].entries[s];
     end;
     lane[l].last_idle := true;
-    lane[l].slip_armed := false;
     lane[l].acknowledge1 := false;
     lane[l].acknowledge2 := false;
     lane[l].write1 := 0;
@@ -819,8 +865,7 @@ begin
 
   transmit_resets_left := TRANSMIT_RESETS;
   lane_resets_left := LANE_RESETS;
-  slips_left := SLIPS;
-  truncations_left := TRUNCATIONS;
+  losses_left := LOSSES;
 
   core_wait := core_phase;
   lane_wait[0] := 0;
@@ -861,22 +906,42 @@ endruleset;
 
 -- Lane 0 goes first when both lane edges fall together; no signal passes
 -- between the lanes, so the order does not matter.
-ruleset l : lane_t; mode : mode_t; pick : pick_t do
+function mode_of (choice : 0..2) : mode_t;
+begin
+  switch choice
+  case 0: return NORMAL;
+  case 1: return STRETCH;
+  else return SHRINK;
+  endswitch;
+end;
+
+function loss_of (choice : 0..3) : loss_t;
+begin
+  switch choice
+  case 0: return KEPT;
+  case 1: return LANE0;
+  case 2: return LANE1;
+  else return BOTH;
+  endswitch;
+end;
+
+ruleset l : lane_t; mode : 0..LAST_MODE; pick : pick_t; loss : 0..LAST_LOSS do
 rule "lane edge"
-  lane_wait[l] = 0 & (l = 1 -> lane_wait[0] != 0) & emit_ok(l, mode, pick)
+  lane_wait[l] = 0 & (l = 1 -> lane_wait[0] != 0) & emit_ok(l, mode_of(mode), pick, loss_of(loss))
 ==>
 begin
-  lane_edge(l, mode, pick, lane[l].flush_request, lane[l].read_pointer);
+  lane_edge(l, mode_of(mode), pick, loss_of(loss), lane[l].flush_request, lane[l].read_pointer);
   lane_wait[l] := LANE_PERIOD;
   forget_stale();
 end;
 endruleset;
 
 -- Edges that fall together can also both sample the other side's old values
-ruleset l : lane_t; mode : mode_t; pick : pick_t; engine_move : boolean; transmit_move : boolean do
+ruleset l : lane_t; mode : 0..LAST_MODE; pick : pick_t; loss : 0..LAST_LOSS;
+        engine_move : boolean; transmit_move : boolean do
 rule "core and lane edge, both sampling old values"
   core_wait = 0 & lane_wait[l] = 0 & (l = 1 -> lane_wait[0] != 0) &
-  emit_ok(l, mode, pick) & core_moves_ok(engine_move, transmit_move)
+  emit_ok(l, mode_of(mode), pick, loss_of(loss)) & core_moves_ok(engine_move, transmit_move)
 ==>
 var
   request_view : boolean;
@@ -885,7 +950,7 @@ begin
   request_view := lane[l].flush_request;
   read_view := lane[l].read_pointer;
   core_edge(engine_move, transmit_move);
-  lane_edge(l, mode, pick, request_view, read_view);
+  lane_edge(l, mode_of(mode), pick, loss_of(loss), request_view, read_view);
   core_wait := CORE_PERIOD;
   lane_wait[l] := LANE_PERIOD;
   forget_stale();
@@ -921,12 +986,43 @@ begin
   lane[l].in_reset := false;
   lane[l].reset_edge := false;
 end;
-
-rule "slip armed"
-  slips_left > 0 & !lane[0].slip_armed & !lane[1].slip_armed
-==>
-begin
-  slips_left := slips_left - 1;
-  lane[l].slip_armed := true;
-end;
 endruleset;
+
+-- Stalls
+
+-- Check that the merge is never left holding part of a word once the peer
+-- is done and every stored symbol is visible to it. Nothing can arrive
+-- after that, so such a state never changes. This stands in for a liveness
+-- property, whose phase took more than five times as long as the search.
+function stalled () : boolean;
+var
+  valid : array [lane_t] of boolean;
+  flagged : boolean;
+begin
+  if (!ENDLESS & next_seq < WORDS) | word_open | !queue_idle() | link_hold | start_pending then
+    return false;
+  end;
+  flagged := false;
+  for l : lane_t do
+    if !lane[l].idle_run | lane[l].write_seen != lane[l].write_pointer |
+       lane[l].flush_request | lane[l].acknowledge2 then
+      return false;
+    end;
+    valid[l] := lane[l].write_seen != lane[l].read_pointer;
+    if valid[l] then
+      if lane[l].entries[lane[l].read_pointer % DEPTH].overflow then
+        flagged := true;
+      end;
+    end;
+  end;
+  if aligned then
+    if RESYNC_ON_OVERFLOW & !(restart_pair & EXEMPT_RESTART_PAIR) & flagged then
+      return false;
+    end;
+    return !(valid[0] & valid[1]) & (valid[0] | valid[1] | second_pair);
+  end;
+  return gap_seen & valid[0] != valid[1];
+end;
+
+invariant "merge stalls with part of a word"
+  !stalled();
