@@ -595,6 +595,13 @@ figures). Its counterexample with the gap counted during the link hold
 is the case run ``restart_during_hold``, and the slip that it describes
 is ``credit_slip``, both of which pass on the RTL.
 
+The same model also loses single symbols as the interface specification
+lists them (section Lost symbols), and its run ``lane_loss`` passes with
+the word phase check of release 1.1. Without that check (release 1.0)
+the ``faults`` runs ``lost_second_1_0``, ``cut_one_lane_1_0`` and
+``cut_both_lanes_1_0`` each find a word joined from two words, and the
+run record "Lost symbols in the lane restart model" gives their traces.
+
 Sign-off targets
 ----------------
 
