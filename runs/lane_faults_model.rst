@@ -61,18 +61,21 @@ The three counterexamples share their start. You can replay them on the
 RTL as follows:
 
 1. Release the core reset with both lanes idle and level (skew 0). In
-   the trace the link hold ends 12 clk_core cycles later, and the merge
-   has seen its gap after 16 more.
-2. Keep both lanes idle for at least 16 symbol periods after the link
-   hold ends (24 from the reset in the trace), so that the credit word
-   is the restart pair and both its first symbols are marked.
+   the model's trace the link hold ends 12 clk_core cycles later, and
+   the merge has seen its gap after 16 more.
+2. Keep both lanes idle. Once LINK bit 1 is high, write DEVICE and
+   connect CPorts 0 and 1, each with a CREDIT of 100. The merge waits
+   for its restart pair meanwhile, so the length of this pause does not
+   matter as long as it holds at least 16 idle symbols after the link
+   hold. The trace sends after 24 symbol periods.
 3. Send credit word 0 and, back to back, data word 1. One of their
-   symbols is replaced by an idle symbol, as listed below.
+   symbols is replaced by an idle symbol, as listed below. Credit word 0
+   is the restart pair, and both its first symbols are marked.
 4. After at least 16 idle symbols, send credit word 2.
 
 The fields below make each outcome visible in the CREDITS registers.
-DEVICE is 0x12 and the peer device 0x34. CPorts 0 and 1 are connected,
-each to the peer CPort with the same number:
+DEVICE is 0x12 and the peer device 0x34. CPorts 0 and 1 are each
+connected to the peer CPort with the same number:
 
 =============  =====================================  ============  ============
 word           fields                                 lane 0        lane 1
@@ -85,10 +88,22 @@ credit word 2  as credit word 0, 4 words              0x3412,       0x0004,
                                                       0x0000        0x0000
 =============  =====================================  ============  ============
 
+Expected peer credit (CREDITS bits 8:0) after credit word 2 and the gap
+that follows it:
+
+====================  =======  ========  ========  =====================================
+trace                 release  CPort 0   CPort 1   STATUS.lane_resync
+====================  =======  ========  ========  =====================================
+lost_second_1_0       1.0      100       108       set by credit word 2
+cut_one_lane_1_0      1.0      108       100       set by credit word 2
+cut_both_lanes_1_0    1.0      100       108       set by credit word 2
+any of the three      1.1      104       100       set by data word 1
+====================  =======  ========  ========  =====================================
+
 In the symbol sequences, ``C0a`` and ``C0b`` are the first and second
 symbols of credit word 0, ``D1a`` and ``D1b`` those of data word 1,
 ``*`` marks a marked symbol, and ``x`` is the idle symbol in place of
-the lost one. Each lane carries 24 idle symbols first.
+the lost one. Each lane carries idle symbols before and after.
 
 Lane 0 loses the credit word's second symbol (``lost_second_1_0``)
   ::
@@ -109,7 +124,8 @@ Lane 0 loses the credit word's second symbol (``lost_second_1_0``)
   credit word's second symbol was due. The merge resynchronizes at the
   second pair and sets STATUS.lane_resync, and neither CPort's peer
   credit changes. Credit word 2 restarts the lanes after the gap and
-  adds 4 words to CPort 0.
+  adds 4 words to CPort 0. In both releases data word 1 never reaches
+  header decode as a word of its own.
 
 Lane 1 loses the credit word's second symbol (``cut_one_lane_1_0``)
   ::
@@ -158,3 +174,10 @@ Not covered
   detects.
 - Start words, more than one lost symbol, and a lost symbol in the last
   word before a long idle run, where the merge waits for the next word.
+- The case run ``credit_slip`` of the second testbench makes the
+  ``cut_one_lane_1_0`` trace inside a segment and expects the release
+  1.0 outcome (the credit word applied, STATUS.lane_resync clear until
+  the next start or credit symbol). With the word phase check the credit
+  word is dropped at its second pair, so that case run has to expect the
+  release 1.1 outcome once the capture units carry the check. It was not
+  run here.
