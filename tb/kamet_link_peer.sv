@@ -53,6 +53,24 @@ module kamet_link_peer #(
   // place, so the capture unit sees no overflow), or -1 for none
   int slip_lane = -1;
   int slips = 0;
+
+  // Symbol that a lane loses on the next word of a chosen type. Bit 0 of
+  // loss_lanes picks lane 0 and bit 1 lane 1, and 0 means none. For data
+  // words, loss_index gives the word's place in its segment (1 is the
+  // transport header). The idle symbol put in its place sets no overflow
+  // flag, and the knob clears once the loss is made.
+  int loss_lanes = 0;
+  bit loss_second = 1'b0;
+  logic [1:0] loss_code = CODE_CREDIT;
+  int loss_index = 0;
+  int losses = 0;
+  bit losing = 1'b0;
+  int word_index = -1;
+  logic [1:0] lost_code = '0;
+  logic [63:0] lost_word = '0;
+  bit follow_loss = 1'b0;
+  logic [1:0] after_loss_code = '0;
+  logic [63:0] after_loss_word = '0;
   logic [17:0] lane_queue[2][$];
   int lane_delay[2] = '{default: 0};
   int lane_lag[2] = '{default: 0};
@@ -264,6 +282,7 @@ module kamet_link_peer #(
   // words, and credit words ahead of segment words.
   function automatic bit next_word(output logic [1:0] code[2], output logic [63:0] word);
     logic [67:0] raw;
+    word_index = -1;
     if (sending != null && sending_index >= sending.sent_words) begin
       sending = null;
     end
@@ -284,8 +303,21 @@ module kamet_link_peer #(
     code[0] = sending_index == 0 ? CODE_START : CODE_DATA;
     code[1] = code[0];
     word = sending.link_word(sending_index);
+    word_index = sending_index;
     sending_index++;
     return 1'b1;
+  endfunction
+
+  // Put idle symbols in place of the symbols just queued on the chosen lanes
+  function automatic void lose_symbols();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (loss_lanes[lane]) begin
+        lane_queue[lane][$] = {CODE_IDLE, 16'h0};
+      end
+    end
+    loss_lanes = 0;
+    losing = 1'b0;
+    losses++;
   endfunction
 
   // One symbol slot for both lanes
@@ -301,15 +333,42 @@ module kamet_link_peer #(
         slip_lane = -1;
         slips++;
       end
+      if (losing) begin
+        lose_symbols();
+      end
     end else if (next_word(code, word)) begin
       word_out = word;
       code_out = code[1];
       second_half = 1'b1;
       lane_queue[0].push_back({code[0], word[15:0]});
       lane_queue[1].push_back({code[1], word[47:32]});
+
+      // Note the word after a loss, which a lost second symbol can borrow from
+      if (follow_loss) begin
+        after_loss_code = code[1];
+        after_loss_word = word;
+        follow_loss = 1'b0;
+      end
+
+      // Pick the word that loses a symbol
+      if (loss_lanes != 0 && code[1] == loss_code &&
+          (loss_code != CODE_DATA || word_index == loss_index)) begin
+        lost_code = code[1];
+        lost_word = word;
+        follow_loss = 1'b1;
+        losing = 1'b1;
+        if (!loss_second) begin
+          lose_symbols();
+        end
+      end
     end else begin
       lane_queue[0].push_back({CODE_IDLE, 16'h0});
       lane_queue[1].push_back({CODE_IDLE, 16'h0});
+      if (follow_loss) begin
+        after_loss_code = CODE_IDLE;
+        after_loss_word = '0;
+        follow_loss = 1'b0;
+      end
       busy_run = 0;
       return;
     end
