@@ -3,7 +3,26 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=${BENCH_BUILD:-build/cases}
+
+# Take the RTL and the reference model from another tree when one is given
+# (--tree DIR, with DIR/rtl and DIR/model), for a patched release
+tree=.
+prefix=
+if [ "${1:-}" = "--tree" ]; then
+  tree=${2:?--tree needs a folder}
+  shift 2
+  if [ ! -d "$tree/rtl" ] || [ ! -d "$tree/model" ]; then
+    echo "$tree holds no rtl and model folders"
+    echo "0 passed, 1 failed (the build)"
+    exit 1
+  fi
+  prefix=${tree%/}/
+fi
+if [ "$tree" = . ]; then
+  build=${BENCH_BUILD:-build/cases}
+else
+  build=${BENCH_BUILD:-build/cases_$(basename "$tree")}
+fi
 mkdir -p "$build"
 
 # Write behavioural models of the kit cells that the RTL instantiates
@@ -33,16 +52,17 @@ CELLS
 
 # List the bench, the SRAM model and the RTL
 {
-  printf '%s\n' model/kamet_ntl_pkg.sv model/kamet_ntl_model.sv
+  printf '%s\n' "${prefix}model/kamet_ntl_pkg.sv" "${prefix}model/kamet_ntl_model.sv"
   printf '%s\n' tb/kamet_tb_pkg.sv tb/kamet_engine.sv tb/kamet_link_peer.sv
   printf '%s\n' tb/kamet_reg_driver.sv tb/kamet_forward_check.sv tb/kamet_cases_tb.sv
   printf '%s\n' tb/fakeram_256x64.sv
   printf '%s\n' "$build/kit_cells.sv"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+    sed "s|^rtl/|${prefix}rtl/|"
 } > "$build/files.f"
 
 # Build
-echo "building the case testbench in $build"
+echo "building the case testbench in $build from ${prefix}rtl and ${prefix}model"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module kamet_cases_tb --Mdir "$build/obj" -o kamet_cases_tb \
     -f "$build/files.f" > "$build/build.log" 2>&1; then
