@@ -1377,6 +1377,7 @@ module kamet_cases_tb;
 
   `include "tb/kamet_restart_cases.svh"
   `include "tb/kamet_launch_cases.svh"
+  `include "tb/kamet_loss_cases.svh"
 
   // Run the case named by the plusargs
   initial begin
@@ -1400,6 +1401,10 @@ module kamet_cases_tb;
       "restart_during_hold": case_restart_during_hold();
       "credit_slip": case_credit_slip();
       "launch_fill": case_launch_fill();
+      "loss_lane0_first": case_loss_lane0_first();
+      "loss_lane0_second": case_loss_lane0_second();
+      "cut_one_lane": case_cut_one_lane();
+      "cut_both_lanes": case_cut_both_lanes();
       default: report_error($sformatf("no case named %s", case_name));
     endcase
     $display("%0d segments out, %0d segments in, %0d credit words out, %0d register accesses",
