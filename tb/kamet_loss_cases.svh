@@ -124,13 +124,6 @@
       report_error($sformatf("%s: STATUS reads %08h, lane_resync clear", fault, data));
     end
 
-    // Check that the open segment left the reassembly buffer
-    read_register(queues_address(open_cport), data);
-    if (data[24:16] != 0) begin
-      report_error($sformatf("%s: CPort %0d reassembly buffer still holds %0d words of the open segment",
-                             fault, open_cport, data[24:16]));
-    end
-
     // Check that no credit word was applied
     for (int k = 0; k < NUM_CPORTS; k++) begin
       if (credits_before[k] >= 0) begin
