@@ -345,6 +345,14 @@
                               round, late_lane, skew, lane), 1 << lane);
       loss_resume();
     end
+
+    // Replay the lane restart model's cut_one_lane_1_0 trace at level lanes:
+    // lane 1 cuts a credit word short ahead of a segment's data word
+    u_peer.skew_lane(0, 0);
+    u_peer.skew_lane(1, 0);
+    lose_credit_symbol($sformatf("round %0d (level lanes): lane 1 cuts a credit word short", LOSS_ROUNDS),
+                       2, 1'b1, 1'b0);
+    loss_resume();
   endtask
 
   // A data word cut short on both lanes
@@ -358,4 +366,13 @@
                               round, late_lane, skew), 3);
       loss_resume();
     end
+
+    // Replay the lane restart model's cut_both_lanes_1_0 trace at level
+    // lanes: both lanes cut a credit word short ahead of a segment's data
+    // word, whose bits 15:0 name another connected CPort
+    u_peer.skew_lane(0, 0);
+    u_peer.skew_lane(1, 0);
+    lose_credit_symbol($sformatf("round %0d (level lanes): both lanes cut a credit word short", LOSS_ROUNDS),
+                       3, 1'b1, 1'b1);
+    loss_resume();
   endtask
