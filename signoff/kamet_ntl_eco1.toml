@@ -99,6 +99,10 @@ plusargs = [
   "+case=restart_during_hold +seed=9",
   "+case=credit_slip +seed=10",
   "+case=launch_fill +seed=9",
+  "+case=loss_lane0_first +seed=11",
+  "+case=loss_lane0_second +seed=12",
+  "+case=cut_one_lane +seed=13",
+  "+case=cut_both_lanes +seed=14",
 ]
 
 # The routed release 1.0 design is the start. Only cells are added, on

@@ -1375,9 +1375,9 @@ module kamet_cases_tb;
     check_cports(HOLDER, VICTIM);
   endtask
 
-  `include "tb/kamet_restart_cases.svh"
-  `include "tb/kamet_launch_cases.svh"
-  `include "tb/kamet_loss_cases.svh"
+  `include "kamet_restart_cases.svh"
+  `include "kamet_launch_cases.svh"
+  `include "kamet_loss_cases.svh"
 
   // Run the case named by the plusargs
   initial begin

@@ -64,7 +64,7 @@ CELLS
 # Build
 echo "building the case testbench in $build from ${prefix}rtl and ${prefix}model"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    --top-module kamet_cases_tb --Mdir "$build/obj" -o kamet_cases_tb \
+    --top-module kamet_cases_tb --Mdir "$build/obj" -o kamet_cases_tb -Itb \
     -f "$build/files.f" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "0 passed, 1 failed (the build)"
