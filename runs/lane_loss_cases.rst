@@ -290,7 +290,29 @@ check now replaces by the outcome given under "Lost symbols":
    ERROR at 2033.109 ns: CPort 1 peer credit 255 after a connect with 255 and a slipped credit word of 1
 
 That case must follow the release 1.1 rules before the sign-off lists
-run on release 1.1. It passes on release 1.0.
+run on release 1.1. It passes on release 1.0. The ECO's test change
+(``eco/eco1_test.patch``) now gives it the release 1.1 outcome: the
+block resynchronizes at the credit word, discards it and keeps the CPort
+at the credit that it was loaded with. That version passes on the
+release 1.1 RTL and fails on the release 1.0 RTL, on the version, on
+``STATUS reads 00000000 after the slip, without lane_resync`` and on
+``CPort 1 peer credit 256 above the 255 words loaded``.
+
+``cut_one_lane`` and ``cut_both_lanes`` were later given a last round
+each that replays the lane restart model's release 1.0 traces
+``cut_one_lane_1_0`` and ``cut_both_lanes_1_0`` at level lanes: a credit
+word cut short on lane 1, or on both lanes, ahead of a segment's data
+word. Run alone on the release 1.0 RTL (a copy with no other round),
+they fail as the model predicts:
+
+.. code-block:: text
+
+   ERROR at 4913.109 ns: round 0 (level lanes): lane 1 cuts a credit word short: CPort 1 peer credit 214, 200 before the lost symbol
+   ERROR at 4943.109 ns: round 0 (level lanes): both lanes cut a credit word short: CPort 2 peer credit 168, 150 before the lost symbol
+
+Both cases, with the new rounds, pass on release 1.1. The model's third
+trace, ``lost_second_1_0``, is the credit word round of
+``loss_lane0_second``.
 
 The register table says that QUEUES bits 24:16 include the words of an
 open segment. The RTL counts a segment's reassembly words only from its
