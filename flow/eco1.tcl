@@ -212,8 +212,8 @@ foreach {lane reset_sync} {0 u_reset_sync_rx0 1 u_reset_sync_rx1} {
     # symbol, an idle symbol or a reset
     set due_low [new_net ${capture}.eco_second_due_low]
     set due_next [new_net ${capture}.eco_second_due_next]
-    set due [add_cell [reference_register $capture/second_due] DFFHQNx1_ASAP7_75t_R \
-        [list CLK $clock D $due_next QN $due_low]]
+    set due [add_cell [reference_register $capture/second_due] SDFHx1_ASAP7_75t_R \
+        [list CLK $clock D $due_next QN $due_low SE [pin_net $overflow SE] SI [pin_net $overflow SI]]]
     add_cell ${capture}.eco_second_due_gate OA221x2_ASAP7_75t_R \
         [list A1 $control1 A2 $control0 B1 $control1 B2 $due_low C $running Y $due_next]
 
@@ -224,6 +224,9 @@ foreach {lane reset_sync} {0 u_reset_sync_rx0 1 u_reset_sync_rx1} {
     add_cell ${capture}.eco_overflow_gate AO21x1_ASAP7_75t_R \
         [list A1 $running A2 $lost B [pin_net $overflow D] Y $flag_next]
     move_pin [$overflow findITerm D] $flag_next
+
+    # Stitch the new register into the lane's scan chain just ahead of the flag
+    move_pin [$overflow findITerm SI] $due_low
 }
 puts "ECO: [llength $added] cells added: [lmap inst $added {$inst getName}]"
 
@@ -260,6 +263,18 @@ proc pins_centre {inst} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# Name the fence, if any, that holds a point
+proc fence_at {x y} {
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [$region getName]
+            }
+        }
+    }
+    return ""
+}
+
 set dbu [$block getDefUnits]
 set window [expr {15 * $dbu}]
 set removed {}
@@ -286,7 +301,14 @@ while {[llength $waiting] > 0} {
     lassign $centre x y
     set width [[$inst getMaster] getWidth]
 
-    # Fill cells near the centre, row by row from left to right
+    # Fill cells near the centre, row by row from left to right. A cell of
+    # a fenced unit stays inside its fence, and every other cell outside
+    # all fences.
+    set fence ""
+    set unit [lindex [split [$inst getName] .] 0]
+    if {[$block findRegion fence_$unit] ne "NULL"} {
+        set fence fence_$unit
+    }
     set rows [dict create]
     foreach candidate [$block getInsts] {
         if {![fill_cell $candidate]} {
@@ -321,6 +343,10 @@ while {[llength $waiting] > 0} {
                 continue
             }
             set run_x [lindex $cells $first 0]
+            set height [[$inst getMaster] getHeight]
+            if {[fence_at $run_x $row_y] ne $fence || [fence_at [expr {$run_x + $width - 1}] [expr {$row_y + $height - 1}]] ne $fence} {
+                continue
+            }
             set distance [expr {abs($run_x + $width / 2 - $x) + abs($row_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
                 set best [list $run_x $row_y [[lindex $run 0] getOrient] $run]
@@ -347,16 +373,12 @@ while {[llength $waiting] > 0} {
 }
 puts "ECO: [llength $removed] fill cells removed: $removed"
 
-# Put each new cell that stands in a fence into the fence's group
+# Put the new cells of each fenced unit into the fence's group
 foreach inst $added {
-    set box [$inst getBBox]
-    foreach region [$block getRegions] {
-        foreach fence [$region getBoundaries] {
-            if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
-                [lindex [$region getGroups] 0] addInst $inst
-                puts "ECO: [$inst getName] joins [$region getName]"
-            }
-        }
+    set region [$block findRegion fence_[lindex [split [$inst getName] .] 0]]
+    if {$region ne "NULL"} {
+        [lindex [$region getGroups] 0] addInst $inst
+        puts "ECO: [$inst getName] joins [$region getName]"
     }
 }
 check_placement
