@@ -317,3 +317,52 @@ stands at the commit that the README's figures come from.
        tx_clk edge with ``rst_tx_n`` low, as the interface document now
        states. The gate-level check passes 24 of 24 at 2765554, and a
        launch that puts the lanes out of step after reset still fails.
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0 (commit 4c6e83a) found the faults below. The
+fixes of the design are made in release 1.1, the layout ECO on the
+routed database of release 1.0 (``runs/eco1.rst``), and the release 1.0
+design stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 44
+
+   * - no.
+     - finding
+     - status
+     - run or test
+   * - C1
+     - The lane restart model covered no lost symbol on lane 0 and no
+       word cut short by an idle symbol. With one, the merge joins the
+       halves of two words, and a credit word that loses its second
+       symbol on lane 0 adds its count to the CPort that the next word's
+       bits 15:0 name.
+     - fixed in 1.1
+     - The model's runs ``lane_loss`` (release 1.1) and the three
+       release 1.0 fault runs (``models/README.rst``,
+       ``runs/lane_faults_model.rst``). The case runs
+       ``loss_lane0_first``, ``loss_lane0_second``, ``cut_one_lane`` and
+       ``cut_both_lanes`` (``runs/lane_loss_cases.rst``) pass on release
+       1.1, and the last three fail on release 1.0, where
+       ``signoff/pending`` lists them.
+   * - C2
+     - The specification gave the cells 157 mW at the workload, where the
+       release run's power report gives them 26.0 mW of 238.2 mW.
+     - fixed
+     - Specification, Static IR drop: the loads from the release run's
+       report, and the rail current and drop along a rail from them.
+   * - C3
+     - The README's setup figure, 15.0 ps, is the window of transmit lane
+       1 at its pins, not the worst register-to-register path (22.7 ps).
+     - fixed
+     - The README's table gives both, for each release.
+   * - C4
+     - The register table says that QUEUES bits 24:16 include the words
+       of an open segment. The RTL counts a segment's words only from
+       its last word, in both releases.
+     - open
+     - Found by the lost-symbol case runs (``runs/lane_loss_cases.rst``).
+       No run checks the count of an open segment.
