@@ -15,3 +15,19 @@ kamet_ntl,setup_slack_ns,0.014992
 kamet_ntl,synth_cells,51619
 kamet_ntl,timed_endpoints,69786
 kamet_ntl,wire_length_um,693658
+kamet_ntl_eco1,bench_credit_return_cycles,7
+kamet_ntl_eco1,bench_segment_cycles,32
+kamet_ntl_eco1,bench_tx_lane_busy_pct,100
+kamet_ntl_eco1,cell_area_um2,10656.1
+kamet_ntl_eco1,core_area_um2,57567.9
+kamet_ntl_eco1,die_area_um2,60207.7
+kamet_ntl_eco1,excepted_endpoints,952
+kamet_ntl_eco1,exceptions,8
+kamet_ntl_eco1,hold_slack_ns,0.010735
+kamet_ntl_eco1,max_delays_ns,0.847
+kamet_ntl_eco1,period_ns,0.847
+kamet_ntl_eco1,power_mw,238.204
+kamet_ntl_eco1,setup_slack_ns,0.014992
+kamet_ntl_eco1,synth_cells,51724
+kamet_ntl_eco1,timed_endpoints,69794
+kamet_ntl_eco1,wire_length_um,694083
