@@ -9,6 +9,14 @@ that you integrate against is defined in the interface specification.
 This page covers what the chip must provide around the block, what it
 gets with the hand-off, and what was not checked.
 
+The hand-off is that of release 1.1, which ``make handoff`` writes from
+the database of the layout ECO on release 1.0. The ECO keeps every port,
+pin, pin order, the outline, the supply straps and the placement of
+release 1.0, so a chip floorplanned with release 1.0 takes release 1.1
+unchanged. Software tells the two apart by INFO bits 15:8 (0x01 and
+0x02), and the interface specification gives what else differs under
+Revisions. ``make handoff-1.0`` writes the views of release 1.0.
+
 Every measured figure on this page names the run that made it, the
 sign-off run or the hand-off run, which are described in section Runs.
 
@@ -36,11 +44,11 @@ insertion on every clock and 60 ps of skew on clk_core.
 ==========  =========  =======
 clock       insertion  skew
 ==========  =========  =======
-clk_core    286.0 ps   51.4 ps
-rx_fclk0    111.0 ps   72.8 ps
+clk_core    286.3 ps   51.7 ps
+rx_fclk0    111.1 ps   72.9 ps
 rx_fclk1    104.5 ps   68.6 ps
 tx_clk      69.5 ps    6.7 ps
-hk_clk      62.5 ps    5.7 ps
+hk_clk      62.4 ps    5.7 ps
 ==========  =========  =======
 
 The receive lane clocks reach their 18 capture flops about 45 ps from
@@ -429,7 +437,7 @@ SPEF against the netlist             every multi-pin net present (39 one-pin net
 SDC files                            both read back alone, with no path, variable or source
 clock-to-output, clk_core            499.9 ps at SS, 369.5 ps at TT, 295.3 ps at FF
 clock-to-output, tx_clk              178.9 ps at SS, 129.5 ps at TT, 101.8 ps at FF
-clock-to-output, hk_clk              214.5 ps at SS, 146.8 ps at TT, 108.4 ps at FF
+clock-to-output, hk_clk              214.4 ps at SS, 146.8 ps at TT, 108.4 ps at FF
 lane reports                         all four present and passing
 ===================================  ============================================================
 
@@ -439,16 +447,17 @@ Runs
 =============  ==========================================================================
 run            what it is
 =============  ==========================================================================
-sign-off run   ``make signoff`` in a clean checkout of commit 4c6e83a (release 1.0) with
-               an empty build folder, the row release_1_0_4c6e83a of the run table and
-               its record ``runs/release_1_0.rst``
-hand-off run   ``make handoff`` in that checkout on the final results of the sign-off run
+sign-off run   ``make signoff`` in a clean checkout of commit 4466b6b with an empty
+               build folder, which rebuilt release 1.0 and then built and signed off
+               release 1.1 (``runs/release_1_1.rst``)
+hand-off run   ``make handoff`` in that checkout on the final results of release 1.1
 =============  ==========================================================================
 
-Both are the release run of release 1.0. Every figure above was read
-again from its reports and logs, and each equals that of the closure's
-last runs at commit 2765554, whose build was equal to the release build
-at every stage.
+Both are the release run of release 1.1. The clock insertion and skew
+and the hk_clk clock-to-output at SS moved by up to 0.3 ps from release
+1.0, and every other figure above equals that of release 1.0's release
+run. The one-pin nets, the SDC line counts and the pin counts are those
+of release 1.0.
 
 What was not checked
 --------------------

@@ -34,3 +34,4 @@ grid_middle_m8_387a727,power_grid.rst,route,20,15.0,0.0,10.7,7,0,10654.0,66096
 signoff_2765554,signoff_excerpt.txt,signoff,20,15.0,0.0,10.7,7,0,10654.0,66096
 release_1_0_4c6e83a,release_1_0.rst,signoff,20,15.0,0.0,10.7,7,0,10654.0,66096
 eco1_d40314a,eco1.rst,signoff,20,15.0,0.0,10.7,,0,10656.1,66108
+release_1_1_4466b6b,release_1_1.rst,signoff,20,15.0,0.0,10.7,,0,10656.1,66108
