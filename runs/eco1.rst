@@ -170,8 +170,9 @@ What was not run
 ----------------
 
 - The ECO was not tried on a start other than the release 1.0 database.
-  The script checks the structures that it relies on (one data input on
-  each read data mux, bit 8 and bit 9 read data with inverters on the
-  way) and stops where they differ.
+  The script checks the structures that it relies on (exactly one data
+  input on each of the two read data muxes, an inverter on the output of
+  each register whose value it takes, the registers it names) and stops
+  where they differ.
 - No hold repair runs in the ECO stage. The new paths met hold with
   margin, and the sign-off hold slacks are those of release 1.0.
