@@ -82,7 +82,10 @@ What was not run
 - The release bars of release 1.0 were not run again: its release run
   is ``runs/release_1_0.rst``, and its sign-off is now open on the
   lost-symbol misses.
-- The sign-off DRC deck ran on its default draw of 130 of the die's 650
-  windows only.
+- The sign-off DRC deck runs on 130 of the die's 650 windows in each
+  run. After the release run, four more draws ran on the release build
+  (``signoff run signoff/kamet_ntl_eco1.toml --only drc --seed N`` for
+  N = 2 to 5), and each passed 3 of 3 items. The draws may overlap, so
+  part of the die may still be unchecked by the deck.
 - ``make model`` was not part of the release run. Its last full run,
   with the lost-symbol runs, is in ``models/README.rst``.
