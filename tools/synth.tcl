@@ -19,6 +19,11 @@ set rtl_options {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
     lappend rtl_options -parameter $parameter
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend rtl_options -define $define
+    }
+}
 read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 # Keep the lane units and the register port as named modules, so that every
