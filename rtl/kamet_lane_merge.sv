@@ -1,6 +1,8 @@
 // Receive lane merge
 
-module kamet_lane_merge (
+module kamet_lane_merge #(
+  parameter int CORE_PERIOD_PS = 847
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        link_clear,
@@ -28,11 +30,24 @@ module kamet_lane_merge (
 
   localparam logic [1:0] CODE_DATA = 2'b01;
 
-  // Both buffers must read empty this long before the lanes restart. Nine
-  // cycles cover the lane skew of 4 symbols (6.5 cycles) and the spread of
-  // the two buffers' read latencies (2 cycles). Sixteen also make sure that
-  // each lane saw at least 8 idles, so that both restart symbols are marked.
-  localparam int GAP_CYCLES = 16;
+  // Derive the restart gap from the core period, in tenths of a ps
+  function automatic int restart_gap(int period_ps);
+    int period;
+    int skew_cycles;
+    int idle_cycles;
+    period      = 10 * period_ps;
+    skew_cycles = (4 * 13717 + period - 1) / period + 2;
+    idle_cycles = 9 * 13717 / period + 1;
+    return (skew_cycles > idle_cycles + 1) ? skew_cycles : idle_cycles + 1;
+  endfunction
+
+  // Both buffers must read empty this long before the lanes restart. The
+  // gap must cover the lane skew of 4 symbols and the spread of the two
+  // buffers' read latencies (2 cycles), and all but its first cycle must
+  // outlast 9 lane symbol periods of 1371.7 ps, so that each lane saw at
+  // least 8 idles and both restart symbols are marked. The second bound is
+  // the larger one: 16 cycles at 847 ps and 18 at 769 ps.
+  localparam int GAP_CYCLES = restart_gap(CORE_PERIOD_PS);
   localparam int GAP_BITS   = $clog2(GAP_CYCLES);
 
   logic                aligned;

@@ -1,7 +1,14 @@
 // Kamet-NTL top
 
+// Core clock period of the build in ps. Releases 1.0 and 1.1 run at 847 ps,
+// and the 1.30 GHz grade defines 769.
+`ifndef KAMET_CORE_PERIOD_PS
+`define KAMET_CORE_PERIOD_PS 847
+`endif
+
 module kamet_ntl #(
-  parameter int NUM_CPORTS = 20
+  parameter int NUM_CPORTS     = 20,
+  parameter int CORE_PERIOD_PS = `KAMET_CORE_PERIOD_PS
 ) (
   // Clocks and resets
   input  logic                  clk_core,
@@ -344,7 +351,8 @@ module kamet_ntl #(
 
   // Receive path
   kamet_rx_path #(
-    .NUM_CPORTS (NUM_CPORTS)
+    .NUM_CPORTS     (NUM_CPORTS),
+    .CORE_PERIOD_PS (CORE_PERIOD_PS)
   ) u_rx_path (
     .clk                      (clk_core),
     .reset                    (reset_core),

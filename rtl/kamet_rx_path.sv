@@ -1,7 +1,8 @@
 // Receive path
 
 module kamet_rx_path #(
-  parameter int NUM_CPORTS = 20
+  parameter int NUM_CPORTS     = 20,
+  parameter int CORE_PERIOD_PS = 847
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -64,7 +65,9 @@ module kamet_rx_path #(
   logic [1:0]  word_type;
   logic [63:0] word_data;
 
-  kamet_lane_merge u_lane_merge (
+  kamet_lane_merge #(
+    .CORE_PERIOD_PS (CORE_PERIOD_PS)
+  ) u_lane_merge (
     .clk               (clk),
     .reset             (reset),
     .link_clear        (link_clear),
