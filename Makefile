@@ -9,14 +9,32 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-BUILD   := $(CURDIR)/build/flow
+# Speed grade: 1180 builds releases 1.0 and 1.1 under build/, and 1300
+# builds release 2.0 from the release 1.1 sources under build/grade1300
+# (flow/grade.mk). The constraints read the grade from the environment.
+GRADE ?= 1180
+export KAMET_GRADE := $(GRADE)
+GRADE_BUILD := $(CURDIR)/build$(if $(filter-out 1180,$(GRADE)),/grade$(GRADE))
+GRADE_PERIOD := $(shell sed -n 's/^ *$(GRADE) {core_period \([0-9.]*\) .*/\1/p' constraints/kamet_ntl_grade.sdc)
+
+BUILD   := $(GRADE_BUILD)/flow
+SIGNOFF_NAME := kamet_ntl$(if $(filter-out 1180,$(GRADE)),_$(GRADE))
 RESULTS := $(BUILD)/results/asap7/kamet_ntl/base
 REPORTS := $(BUILD)/reports/asap7/kamet_ntl/base
 LOGS    := $(BUILD)/logs/asap7/kamet_ntl/base
 
 # Design sources and constraints
 TOP       := kamet_ntl
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SOURCE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(SOURCE_RTL_FILES)
+
+# Release 2.0 builds the release 1.1 sources, as the ECO 1 copy lays them
+# out, with the grade's core period defined for the lane restart gap
+ifneq ($(GRADE),1180)
+RTL_FILES := $(addprefix build/eco1/source/,$(SOURCE_RTL_FILES))
+GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)
+endif
+
 FLOW_SDC  ?= $(CURDIR)/constraints/kamet_ntl_flow.sdc
 SDC_DIR   := /opt/signoff
 
@@ -53,7 +71,7 @@ synth: $(NETLIST)
 PARAMETER_STAMP := $(BUILD)/synth/parameters.txt
 $(PARAMETER_STAMP): FORCE
 	mkdir -p $(dir $@)
-	echo "NUM_CPORTS=$(NUM_CPORTS)" | cmp -s - $@ || echo "NUM_CPORTS=$(NUM_CPORTS)" > $@
+	echo "$(strip NUM_CPORTS=$(NUM_CPORTS) $(GRADE_DEFINES))" | cmp -s - $@ || echo "$(strip NUM_CPORTS=$(NUM_CPORTS) $(GRADE_DEFINES))" > $@
 
 .PHONY: FORCE
 FORCE:
@@ -63,6 +81,7 @@ $(NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(PARAMET
 	SYNTH_TOP=$(TOP) \
 	SYNTH_FILES="$(abspath $(RTL_FILES))" \
 	SYNTH_PARAMETERS="$(if $(NUM_CPORTS),NUM_CPORTS=$(NUM_CPORTS))" \
+	SYNTH_DEFINES="$(GRADE_DEFINES)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" \
@@ -173,7 +192,7 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 .PHONY: place-check check-floorplan check-floorplan-bad
 place-check: place
 	$(MAKE) --no-print-directory $(PLACED_DEF) check-floorplan
-	signoff run signoff/kamet_ntl.toml --early $(PLACED_DEF) --out build/signoff-early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED_DEF) --out $(GRADE_BUILD)/signoff-early
 
 # Floorplan and scan targets on the placed design and the flow settings
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -219,7 +238,7 @@ CHECK_ROUTE_ENV = CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
   SLOW_CHECK_CORNER=SS FAST_CHECK_CORNER=FF TYPICAL_CHECK_CORNER=TT CHECK_MODES="func scan_shift" \
   CHECK_SDC_DIR=$(CURDIR)/constraints CHECK_RC=$(CURDIR)/flow/set_rc.tcl \
   CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) \
-  CHECK_DESIGN=$(TOP) CHECK_PENDING=$(CURDIR)/signoff/pending CHECK_CLOCK_SLEW_LIMIT=60 \
+  CHECK_DESIGN=$(SIGNOFF_NAME) CHECK_PENDING=$(CURDIR)/tb/pending CHECK_CLOCK_SLEW_LIMIT=60 \
   CHECK_RUN="$(PNR_RUN)" CHECK_SDC_MISS_PATTERN='$(SDC_MISS_PATTERN)'
 
 .PHONY: route-check check-route-bad
@@ -291,3 +310,6 @@ include flow/handoff.mk
 
 # Release 1.1 layout ECO
 include flow/eco1.mk
+
+# Release 2.0, the 1.30 GHz grade
+include flow/grade.mk

@@ -2,8 +2,10 @@
 
 set_units -time ps -capacitance fF
 
+source [file join [file dirname [info script]] kamet_ntl_grade.sdc]
+
 # Core clock
-create_clock -name clk_core -period 847 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -51,12 +51,12 @@ foreach lane {0 1} {
     set_output_delay -clock tx_fclk$lane -clock_fall -min [expr {$tx_window - $tx_half_period}] $lane_outputs
 }
 
-# Scan ports at 40% of their chain clock
+# Scan ports at the grade's share of their chain clock
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core rx_fclk0 rx_fclk1 tx_clk hk_clk}
 for {set chain 0} {$chain < 12} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     set chain_arrival [dict get $arrival $clock]
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set budget [expr {$scan_share * [get_property [get_clocks $clock] period]}]
     set_input_delay {*}$chain_arrival -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$chain_arrival -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_arrival -max $budget [get_ports "scan_out\[$chain\]"]
@@ -64,6 +64,6 @@ for {set chain 0} {$chain < 12} {incr chain} {
 }
 
 # Scan enable on the core clock
-set scan_en_budget [expr {0.4 * [get_property [get_clocks clk_core] period]}]
+set scan_en_budget [expr {$scan_share * [get_property [get_clocks clk_core] period]}]
 set_input_delay {*}$core_arrival -max $scan_en_budget [get_ports scan_en]
 set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]

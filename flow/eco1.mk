@@ -13,7 +13,7 @@ ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_test.patch
 # The RTL, the reference model and the testbench are copied as they stand
 # and patched there, so the release 1.0 files never change.
 ECO1_STAMP := $(ECO1_SOURCE)/patched.txt
-$(ECO1_STAMP): $(RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) $(ECO1_PATCHES) design.json
+$(ECO1_STAMP): $(SOURCE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) $(ECO1_PATCHES) design.json
 	rm -rf $(ECO1_SOURCE)
 	mkdir -p $(ECO1_SOURCE)
 	cp -r rtl model tb design.json $(ECO1_SOURCE)/
@@ -33,7 +33,7 @@ eco1-source: $(ECO1_DESIGN)
 
 # Synthesis of the copy: the equivalence reference of the ECO, and the
 # logic that the change needs by synthesis
-ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(SOURCE_RTL_FILES))
 eco1-synth: $(ECO1_NETLIST)
 $(ECO1_NETLIST): $(ECO1_STAMP) $(wildcard constraints/*.sdc) tools/synth.tcl
 	mkdir -p $(ECO1_SYNTH)
@@ -87,7 +87,7 @@ endif
 # The project's checks on the ECO's database, in a folder of their own.
 # The floorplan is release 1.0's, which the utilization check reads.
 ECO1_CHECKS := $(CURDIR)/build/checks_eco1
-ECO1_CHECK_VARS = RESULTS=$(ECO1_RESULTS) CHECKS=$(ECO1_CHECKS) RTL_FILES="$(addprefix build/eco1/source/,$(RTL_FILES))"
+ECO1_CHECK_VARS = RESULTS=$(ECO1_RESULTS) CHECKS=$(ECO1_CHECKS) RTL_FILES="$(addprefix build/eco1/source/,$(SOURCE_RTL_FILES))"
 
 .PHONY: eco1-own-checks eco1-equivalence
 eco1-own-checks: $(ECO1_RESULTS)/6_final.gds

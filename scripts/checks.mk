@@ -2,7 +2,7 @@
 
 include $(TOOLS_DIR)/check_tools.mk
 
-CHECKS := $(CURDIR)/build/checks
+CHECKS := $(GRADE_BUILD)/checks
 PENDING_DIR := $(CHECKS)/pending
 
 # Netlists and scan chains written from the layout databases. They are

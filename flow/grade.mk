@@ -1,0 +1,52 @@
+# Release 2.0: the 1.30 GHz grade of release 1.1
+
+# Sources of the grade
+# The grade builds the release 1.1 copy that the ECO 1 rules lay out under
+# build/eco1/source. Its design description names that copy, the grade's
+# core period and the define that gives it to the RTL.
+GRADE_2_0    := 1300
+GRADE_2_0_DIR = $(CURDIR)/build/grade$(GRADE_2_0)
+GRADE_DESIGN := $(GRADE_2_0_DIR)/design.json
+
+ifneq ($(GRADE),1180)
+$(RTL_FILES): $(ECO1_STAMP) ;
+$(NETLIST): $(ECO1_STAMP)
+endif
+
+$(GRADE_DESIGN): $(ECO1_DESIGN) constraints/kamet_ntl_grade.sdc
+	mkdir -p $(dir $@)
+	period=$$(sed -n 's/^ *$(GRADE_2_0) {core_period \([0-9.]*\) .*/\1/p' constraints/kamet_ntl_grade.sdc); \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); period = float(sys.argv[3]); \
+	  core = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; \
+	  core["period_ns"] = core["target_ns"] = round(period / 1000, 4); \
+	  d["defines"] = {"KAMET_CORE_PERIOD_PS": str(int(period))}; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $$period
+
+.PHONY: grade-source
+grade-source: $(GRADE_DESIGN)
+
+# Start of the frozen comparison
+# Release 2.0 must take release 1.1's place, so its sign-off compares
+# ports, pins and outline with the final DEF of release 1.1.
+RELEASE_1_1_DEF := $(CURDIR)/build/flow/results/asap7/kamet_ntl/eco1/6_final.def
+
+.PHONY: release-1.1-def
+release-1.1-def:
+	test -s $(RELEASE_1_1_DEF) || $(MAKE) --no-print-directory GRADE=1180 eco1-finish
+
+# Sign-off of release 2.0 from a clean build of the grade: synthesis,
+# layout, the whole sign-off run and the project's checks
+GRADE_SIGNOFF_ARGS ?=
+
+.PHONY: signoff-2.0
+signoff-2.0: release-1.1-def
+	$(MAKE) --no-print-directory GRADE=1180 eco1-source
+	$(MAKE) --no-print-directory grade-source
+	rm -rf $(GRADE_2_0_DIR)/flow $(GRADE_2_0_DIR)/checks
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) place-check
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) finish
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) route-check
+	status=0; \
+	signoff run signoff/kamet_ntl_1300.toml $(GRADE_SIGNOFF_ARGS) --out build/signoff/grade1300 || status=1; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) own-checks || status=1; \
+	exit $$status
