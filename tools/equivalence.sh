@@ -5,6 +5,7 @@ set -eu -o pipefail
 : "${EQUIV_DIR:?}" "${EQUIV_TOP:?}" "${EQUIV_RTL:?}" "${EQUIV_LIBS:?}" "${EQUIV_NETLIST:?}"
 : "${EQUIV_STAGES:?}" "${EQUIV_CLOCKS:?}"
 EQUIV_HOLD=${EQUIV_HOLD:-}
+EQUIV_DEFINES=${EQUIV_DEFINES:-}
 EQUIV_REMOVE_PORTS=${EQUIV_REMOVE_PORTS:-}
 EQUIV_BUDGET_S=${EQUIV_BUDGET_S:-1800}
 EQUIV_THREADS=${EQUIV_THREADS:-4}
@@ -36,6 +37,9 @@ for library in $EQUIV_LIBS; do
 done
 for port in $EQUIV_REMOVE_PORTS; do
   ref_options+=(--remove-port "$port")
+done
+for define in $EQUIV_DEFINES; do
+  ref_options+=(-D "$define")
 done
 gatesyn ref --top "$EQUIV_TOP" "${ref_options[@]}" --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $EQUIV_RTL > "$work/ref.log" 2>&1
