@@ -132,43 +132,43 @@ cts: $(RESULTS)/1_2_yosys.v
 grt: $(RESULTS)/1_2_yosys.v
 	$(ORFS) $(ORFS_KEEP_SYNTH) grt
 
-# Routed design ECO. It starts again from the router's result each time, and
+# Routed repair stage. It starts again from the router's result each time, and
 # hands the final stage its result as the routed design.
 ROUTED_ODB := $(RESULTS)/5_3_fillcell.odb
-ECO_ODB    := $(RESULTS)/5_4_eco.odb
+REPAIR_ODB    := $(RESULTS)/5_4_repair.odb
 
 route: $(ROUTED_ODB)
 $(ROUTED_ODB): $(RESULTS)/1_2_yosys.v
 	$(ORFS) $(ORFS_KEEP_SYNTH) route
 
-# The routed ECO centres the transmit lanes with the tree hook's delay cell
+# The routed repair centres the transmit lanes with the tree hook's delay cell
 FORWARD_SETTINGS := $(shell sed -n 's/^export \(FORWARD_DELAY_[A-Z]*\) *= *\([^ ]*\)$$/\1=\2/p' flow/config.mk)
 
-ECO_ENV = $(FORWARD_SETTINGS) SLOW_ECO_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_ECO_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
-  ECO_INPUT=$(ECO_ODB) ECO_OUTPUT=$(ECO_ODB) ECO_RC=$(CURDIR)/flow/set_rc.tcl \
-  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_REPORTS=$(REPORTS) ECO_THREADS=$(THREADS) \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8 PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
+REPAIR_ENV = $(FORWARD_SETTINGS) SLOW_REPAIR_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FAST_REPAIR_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" \
+  REPAIR_INPUT=$(REPAIR_ODB) REPAIR_OUTPUT=$(REPAIR_ODB) REPAIR_RC=$(CURDIR)/flow/set_rc.tcl \
+  REPAIR_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPAIR_REPORTS=$(REPORTS) REPAIR_THREADS=$(THREADS) \
+  REPAIR_SETUP_MARGIN=10 REPAIR_HOLD_MARGIN=8 PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
   FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))"
 
 # Each sign-off mode gets a round: setup and hold in the functional mode,
 # hold alone in scan shift, whose clocks are slow.
-ECO_ROUNDS := func:setup,hold scan_shift:hold
+REPAIR_ROUNDS := func:setup,hold scan_shift:hold
 
-.PHONY: eco
-eco: $(ECO_ODB)
-$(ECO_ODB): $(ROUTED_ODB) flow/eco.tcl
-	rm -f $(REPORTS)/5_4_eco_*_drc.rpt
-	cp $(ROUTED_ODB) $(ECO_ODB)
-	for round in $(ECO_ROUNDS); do \
+.PHONY: repair
+repair: $(REPAIR_ODB)
+$(REPAIR_ODB): $(ROUTED_ODB) flow/repair.tcl
+	rm -f $(REPORTS)/5_4_repair_*_drc.rpt
+	cp $(ROUTED_ODB) $(REPAIR_ODB)
+	for round in $(REPAIR_ROUNDS); do \
 	  mode=$${round%%:*}; \
-	  $(ECO_ENV) ECO_MODE=$$mode ECO_REPAIR="$${round#*:}" ECO_SDC=$(CURDIR)/constraints/kamet_ntl_$$mode.sdc \
-	    ECO_DRC_REPORT=$(REPORTS)/5_4_eco_$${mode}_drc.rpt \
-	    $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_$$mode.log || { rm -f $(ECO_ODB); exit 1; }; \
+	  $(REPAIR_ENV) REPAIR_MODE=$$mode REPAIR_REPAIR="$${round#*:}" REPAIR_SDC=$(CURDIR)/constraints/kamet_ntl_$$mode.sdc \
+	    REPAIR_DRC_REPORT=$(REPORTS)/5_4_repair_$${mode}_drc.rpt \
+	    $(PNR_RUN) flow/repair.tcl 2>&1 | tee $(LOGS)/5_4_repair_$$mode.log || { rm -f $(REPAIR_ODB); exit 1; }; \
 	done
-	cp $(ECO_ODB) $(RESULTS)/5_route.odb
+	cp $(REPAIR_ODB) $(RESULTS)/5_route.odb
 
 # Final stage: fill, reports, DEF and GDS
-finish: $(ECO_ODB)
+finish: $(REPAIR_ODB)
 	$(ORFS) $(ORFS_KEEP_SYNTH) finish
 
 # Pictures of the final layout
@@ -242,9 +242,9 @@ CHECK_ROUTE_ENV = CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
   CHECK_RUN="$(PNR_RUN)" CHECK_SDC_MISS_PATTERN='$(SDC_MISS_PATTERN)'
 
 .PHONY: route-check check-route-bad
-route-check: $(ECO_ODB)
+route-check: $(REPAIR_ODB)
 	$(CHECK_ROUTE_ENV) CHECK_ODB=$(RESULTS)/5_route.odb CHECK_REPORTS=$(REPORTS) \
-	  CHECK_DRC_REPORTS="$(REPORTS)/5_route_drc.rpt $$(ls $(REPORTS)/5_4_eco_*_drc.rpt 2>/dev/null)" \
+	  CHECK_DRC_REPORTS="$(REPORTS)/5_route_drc.rpt $$(ls $(REPORTS)/5_4_repair_*_drc.rpt 2>/dev/null)" \
 	  $(PNR_RUN) flow/check_route.tcl 2>&1 | tee $(LOGS)/check_route.log
 
 # The routed checks must fail on a design with a turned macro, a net

@@ -23,7 +23,8 @@ $(CHECKS)/chains_%.txt: $(RESULTS)/%.odb scripts/scan_chains.tcl checks-always
 EQUIV_STAGE ?= 5_route
 EQUIV_ENV = EQUIV_TOP=$(TOP) EQUIV_RTL="$(abspath $(RTL_FILES))" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
   EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_CLOCKS="clk_core rx_fclk0 rx_fclk1 tx_clk hk_clk" \
-  EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=1800 EQUIV_THREADS=4
+  EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=1800 EQUIV_THREADS=4 \
+  EQUIV_DEFINES="$(GRADE_DEFINES)"
 
 .PHONY: equivalence equivalence-bad
 equivalence: $(CHECKS)/netlist/$(EQUIV_STAGE).v $(CHECKS)/chains_$(EQUIV_STAGE).txt
@@ -65,7 +66,7 @@ RESET_X = $(CHECKS)/reset_x
 reset-x: $(CELL_MODELS) $(FINAL_NETLIST)
 	mkdir -p $(RESET_X)
 	(echo $(CURDIR)/scripts/reset_x_tb.sv; cat $(CELL_MODELS); printf '%s\n' $(BENCH_RTL)) > $(RESET_X)/rtl.f
-	$(SIM_RUN) $(RESET_X)/rtl.f reset_x_tb $(RESET_X)/rtl.log $(SIM_DEFINE)KAMET_RTL $(SIM_SIZE) || \
+	$(SIM_RUN) $(RESET_X)/rtl.f reset_x_tb $(RESET_X)/rtl.log $(SIM_DEFINE)KAMET_RTL $(addprefix $(SIM_DEFINE),$(GRADE_DEFINES)) $(SIM_SIZE) || \
 	  { mkdir -p $(PENDING_DIR); echo "reset_x  RTL: $$(grep -c 'ERROR' $(RESET_X)/rtl.log) unknown values after reset" \
 	    > $(PENDING_DIR)/reset_x_rtl.txt; exit 1; }
 	(echo $(CURDIR)/scripts/reset_x_tb.sv; echo $(CURDIR)/tb/fakeram_256x64.sv; cat $(CELL_MODELS); echo $(FINAL_NETLIST)) \
@@ -176,3 +177,13 @@ checks-bad: rx-spread-bad tx-skew-bad clock-insertion-bad cell-share-bad reset-x
 
 # Continuous integration proves the last netlist of its flow
 ci: equivalence equivalence-bad
+
+# Failing setup paths by class, with the share of each threshold voltage,
+# on the placed layout or on a later stage
+CLASS_STAGE ?= 3_place
+.PHONY: path-classes
+path-classes: $(RESULTS)/$(CLASS_STAGE).odb
+	mkdir -p $(CHECKS)
+	CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_ODB=$< CHECK_SDC=$(CURDIR)/constraints/kamet_ntl_func.sdc \
+	  CHECK_RC=$(CURDIR)/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(if $(wildcard $(RESULTS)/$(CLASS_STAGE).spef),CHECK_SPEF=$(RESULTS)/$(CLASS_STAGE).spef) \
+	  $(PNR_RUN) scripts/path_classes.tcl 2>&1 | grep -v 'STA-1122' | tee $(CHECKS)/path_classes_$(CLASS_STAGE).log

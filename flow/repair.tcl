@@ -1,29 +1,29 @@
-# Routed design ECO
+# Routed repair stage
 
 # Load the routed design at both corners
-set_thread_count $::env(ECO_THREADS)
+set_thread_count $::env(REPAIR_THREADS)
 define_corners slow fast
-foreach library $::env(SLOW_ECO_LIBS) {
+foreach library $::env(SLOW_REPAIR_LIBS) {
     read_liberty -corner slow $library
 }
-foreach library $::env(FAST_ECO_LIBS) {
+foreach library $::env(FAST_REPAIR_LIBS) {
     read_liberty -corner fast $library
 }
-read_db $::env(ECO_INPUT)
+read_db $::env(REPAIR_INPUT)
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-source $::env(ECO_SDC)
+source $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
-source $::env(ECO_RC)
+source $::env(REPAIR_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Time the routed wires
 proc extract_and_report {label} {
-    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES) -for_timing
+    extract_parasitics -ext_model_file $::env(REPAIR_RCX_RULES) -for_timing
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "ECO: $::env(ECO_MODE) %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $label $setup $hold]
+    puts [format "repair: $::env(REPAIR_MODE) %s, worst setup slack %.1f ps, worst hold slack %.1f ps" $label $setup $hold]
     return [list $setup $hold]
 }
 lassign [extract_and_report "routed"] setup hold
@@ -33,7 +33,7 @@ lassign [extract_and_report "routed"] setup hold
 # the data up to one delay step late. Each step of the delay cell moves the
 # two slacks apart by twice its delay.
 set centred 0
-if {$::env(ECO_MODE) eq "func"} {
+if {$::env(REPAIR_MODE) eq "func"} {
     foreach {clock lane} {tx_fclk0 tx0 tx_fclk1 tx1} {
         set ports [get_ports [list ${lane}_data* ${lane}_ctrl*]]
         set late [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $ports] 0] slack]
@@ -48,17 +48,17 @@ if {$::env(ECO_MODE) eq "func"} {
             set_dont_touch [list $driver $delay]
             incr centred
         }
-        puts [format "ECO: %s window slack %.1f ps late and %.1f ps early, %d more delay cells" \
+        puts [format "repair: %s window slack %.1f ps late and %.1f ps early, %d more delay cells" \
             $clock $late $early [expr {max($steps, 0)}]]
     }
 }
 
 # Stop here when the routed design meets its margins in this mode
-set repair_setup [expr {"setup" in [split $::env(ECO_REPAIR) ,]}]
-if {$centred == 0 && (!$repair_setup || $setup >= $::env(ECO_SETUP_MARGIN)) && $hold >= $::env(ECO_HOLD_MARGIN)} {
-    puts "ECO: nothing to repair"
+set repair_setup [expr {"setup" in [split $::env(REPAIR_REPAIR) ,]}]
+if {$centred == 0 && (!$repair_setup || $setup >= $::env(REPAIR_SETUP_MARGIN)) && $hold >= $::env(REPAIR_HOLD_MARGIN)} {
+    puts "repair: nothing to repair"
     global_connect
-    write_db $::env(ECO_OUTPUT)
+    write_db $::env(REPAIR_OUTPUT)
     exit
 }
 
@@ -79,9 +79,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 if {$repair_setup} {
-    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 } else {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 }
 detailed_placement
 
@@ -115,14 +115,14 @@ foreach name [dict keys $touched] {
         incr cleared
     }
 }
-puts "ECO: [dict size $touched] nets touched, $cleared wires cleared"
+puts "repair: [dict size $touched] nets touched, $cleared wires cleared"
 
 # Route the changes, fill the rows again and join the new cells to the supplies
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+detailed_route -output_drc $::env(REPAIR_DRC_REPORT) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_and_report "after the ECO"
-write_db $::env(ECO_OUTPUT)
+extract_and_report "after the repair"
+write_db $::env(REPAIR_OUTPUT)

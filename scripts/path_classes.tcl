@@ -1,0 +1,110 @@
+# Setup paths by class
+
+foreach library $::env(CHECK_LIBS) {
+    read_liberty $library
+}
+read_db $::env(CHECK_ODB)
+read_sdc $::env(CHECK_SDC)
+source $::env(CHECK_RC)
+if {[info exists ::env(CHECK_SPEF)]} {
+    read_spef $::env(CHECK_SPEF)
+    puts "classes: parasitics from $::env(CHECK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "classes: placement parasitics"
+}
+
+# Name the class of a path by its start and end
+# The first pattern that matches wins, so the narrow classes come first.
+set classes {
+    crossing      {}
+    utp_port      {^utp_}
+    sram_read     {u_bank_row\.(g_group\[[0-9]+\]\.(g_port\[[0-9]+\]\.g_read|g_bank\[[0-9]+\]\.g_present\.read)|group_data|read_)|u_macro/|u_sram}
+    reassembly    {^u_rx_path\.u_(reassembly|write_buffer)}
+    grant_loop    {^u_tx_path\.u_arbiter\.}
+    credit_unit   {^u_tx_path\.u_credit\.}
+    configuration {^u_(config|reg_port)\.}
+    scan_enable   {^scan_en$}
+    transmit_lane {^(tx[01]_|u_lane_transmit\.)}
+    receive_lane  {^(rx[01]_|u_capture[01]\.)}
+}
+proc path_class {start end start_clock end_clock} {
+    global classes
+    if {$start_clock eq "tx_clk" && [string match tx_fclk* $end_clock]} {
+        return transmit_lane
+    }
+    if {$start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock} {
+        return crossing
+    }
+    foreach {class pattern} $classes {
+        if {$pattern eq ""} {
+            continue
+        }
+        if {[regexp $pattern $end] || [regexp $pattern $start]} {
+            return $class
+        }
+    }
+    regexp {^(u_[a-z_]+(\.u_[a-z_]+)?)} $end unit
+    if {[info exists unit]} {
+        return "other:$unit"
+    }
+    return other
+}
+
+# Count the failing endpoints of each class
+set limit [expr {[info exists ::env(CHECK_PATH_LIMIT)] ? $::env(CHECK_PATH_LIMIT) : 50000}]
+set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0]
+puts "classes: [llength $paths] failing endpoints"
+set counts [dict create]
+set worst [dict create]
+set example [dict create]
+foreach path $paths {
+    set slack [get_property $path slack]
+    set start_pin [get_property $path startpoint]
+    set end_pin [get_property $path endpoint]
+    set start [get_full_name $start_pin]
+    set end [get_full_name $end_pin]
+    set start_clock [get_property [get_property $path startpoint_clock] full_name]
+    set end_clock [get_property [get_property $path endpoint_clock] full_name]
+    set class [path_class $start $end $start_clock $end_clock]
+    foreach bound {0 -25 -50} {
+        if {$slack < $bound} {
+            dict incr counts "$class $bound"
+        }
+    }
+    if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+        dict set worst $class $slack
+        dict set example $class "$start -> $end"
+    }
+}
+
+# Report the classes, worst first
+set order [lsort -real -stride 2 -index 1 [dict get $worst]]
+puts [format "%-32s %9s %7s %7s %7s  %s" class worst_ps "<0" "<-25" "<-50" "worst path"]
+foreach {class slack} $order {
+    set row {}
+    foreach bound {0 -25 -50} {
+        lappend row [expr {[dict exists $counts "$class $bound"] ? [dict get $counts "$class $bound"] : 0}]
+    }
+    puts [format "%-32s %9.1f %7d %7d %7d  %s" $class $slack {*}$row [dict get $example $class]]
+}
+
+# Count cells by threshold voltage, taps and fill aside
+set vt_counts [dict create RVT 0 LVT 0 SLVT 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+        dict incr vt_counts [dict get {R RVT L LVT SL SLVT} $flavour]
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $vt_counts]]
+foreach {vt count} $vt_counts {
+    puts [format "classes: %-4s %6d cells, %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
