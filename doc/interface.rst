@@ -9,6 +9,13 @@ You can verify the block from it alone.
 The CPort count is the parameter ``NUM_CPORTS`` (default 20, range 6 to
 20). Where a table says N, read ``NUM_CPORTS``.
 
+The core clock period in ps is the parameter ``CORE_PERIOD_PS``, whose
+default is the define ``KAMET_CORE_PERIOD_PS`` or else 847. Releases 1.0
+and 1.1 run clk_core at 847 ps (1.18 GHz). Release 2.0, the 1.30 GHz
+grade, is built with 769 ps. The lanes run at 1371.7 ps a symbol in
+every release. Where a rule below depends on the core period, it is
+given for both periods (see `Core clock period`_).
+
 Ports
 -----
 
@@ -18,7 +25,7 @@ Clocks and resets
 =============  =========  ==========================================
 port           direction  function
 =============  =========  ==========================================
-clk_core       in         core clock, 847 ps
+clk_core       in         core clock, 847 ps (769 ps in release 2.0)
 rx_fclk0       in         receive lane 0 clock from the neighbour, 1371.7 ps
 rx_fclk1       in         receive lane 1 clock from the neighbour, 1371.7 ps
 tx_clk         in         transmit clock from the neighbour, 1371.7 ps
@@ -381,8 +388,8 @@ capture unit buffers 16 symbols. A symbol holds its entry in the leading
 lane's buffer for the skew, then up to 4 clk_core cycles until the merge
 takes it together with the other lane's symbol, and up to 4 more lane
 clock cycles until the write side sees it taken. At 4 symbols of skew
-that is about 10.5 symbol periods, so 11 entries are needed and 5 are
-spare.
+that is about 10.5 symbol periods at 847 ps and 10.2 at 769 ps, so 11
+entries are needed and 5 are spare in both grades.
 
 While the lanes are aligned, the merge checks every pair of symbols that
 it takes. The lanes disagree when the two symbols of a first pair have
@@ -393,13 +400,14 @@ A disagreement drops the open segment (its credit is returned as
 
 The lanes are also restarted after every link reset, which does not set
 STATUS.lane_resync. To restart, the merge discards every symbol that
-reaches either capture buffer until both buffers have been empty for 16
-consecutive clk_core cycles. After a link reset that count begins when UTP
-transfers resume, because a buffer also reads empty while its flush
-holds it. The merge then waits until both buffers hold a symbol. If both
-are marked start or credit symbols with the same code, merging resumes
-with them as the first pair of a word. Otherwise the lanes disagree
-again, and the merge waits for the next gap.
+reaches either capture buffer until both buffers have been empty for a
+gap of G consecutive clk_core cycles. G is 16 at 847 ps (releases 1.0
+and 1.1) and 18 at 769 ps (release 2.0). After a link reset that count
+begins when UTP transfers resume, because a buffer also reads empty
+while its flush holds it. The merge then waits until both buffers hold
+a symbol. If both are marked start or credit symbols with the same
+code, merging resumes with them as the first pair of a word. Otherwise
+the lanes disagree again, and the merge waits for the next gap.
 
 LINK bit 1 (receive lanes aligned) is low while the merge discards, and
 high while it merges or waits for the restart pair after a gap. A word
@@ -410,34 +418,60 @@ Each capture unit marks the first symbol that it stores after a run of
 at least 8 idle symbols. Marks are compared only at the restart, because
 a change of skew can give aligned lanes idle runs of different lengths.
 
-The gap makes both lanes restart on the same word. A symbol reaches the
-merge between 2 and 4 clk_core cycles after its buffer stores it, since
-the write pointer passes two synchronizer stages and one more register.
-The two copies of one symbol therefore reach the merge at most 8.5
-cycles apart (6.5 cycles of skew and 2 cycles of spread). A gap of 16
-cycles can't fall between them, so both copies are discarded before the
-gap or both arrive after it. The gap also means that each lane was idle
-for at least 15 cycles, which is more than 9 symbol periods (14.6
-cycles), so both restart symbols are always marked and the marks serve
-as a consistency check. No shorter gap ensures this.
+The gap makes both lanes restart on the same word. G is the smallest
+count that meets two rules at the build's core period:
+
+- The gap must cover the lane skew of 4 symbols plus 2 cycles of
+  read-latency spread. A symbol reaches the merge between 2 and 4
+  clk_core cycles after its buffer stores it, since the write pointer
+  passes two synchronizer stages and one more register. The two copies
+  of one symbol therefore reach the merge at most 8.5 cycles apart at
+  847 ps (6.5 cycles of skew and 2 of spread) and 9.1 cycles apart at
+  769 ps (7.1 and 2). A gap of G cycles can't fall between them, so both
+  copies are discarded before the gap or both arrive after it.
+- All but the first cycle of the gap must last longer than 9 symbol
+  periods (12,345 ps). Each lane was then idle for at least G - 1
+  cycles, which holds at least 8 idle symbols, so both restart symbols
+  are always marked and the marks serve as a consistency check.
+
+The second rule is the larger one in both grades:
+
+===========  ===========  ===============  ====================  ===
+core period  skew cover   9 symbol         G - 1 cycles          G
+                          periods
+===========  ===========  ===============  ====================  ===
+847 ps       8.5 cycles   14.6 cycles      15 cycles, 12,705 ps  16
+769 ps       9.1 cycles   16.1 cycles      17 cycles, 13,073 ps  18
+===========  ===========  ===============  ====================  ===
+
+No shorter gap ensures the marks. A gap of 16 cycles at 769 ps leaves
+each lane idle for only 15 cycles (11,535 ps, 8.4 symbol periods), so a
+restart pair after a pause of 8 or 9 idle symbols can be unmarked and
+refused. The RTL derives G from ``CORE_PERIOD_PS``.
 
 The two capture units leave a flush up to about 2.6 symbol periods
-apart, so a word can be stored by one lane only. Counting from the end
-of the link reset covers that case. The link reset ends at least 3
-cycles after the later unit leaves its flush. The other lane's copy of a
-symbol that either unit missed reaches the merge at most 10.5 cycles
-after that release, so inside the counted gap, where it starts the count
+apart (two lane periods and one core period), so a word can be stored
+by one lane only. Counting from the end of the link reset covers that
+case. The link reset ends at least 3 cycles after the later unit leaves
+its flush. The other lane's copy of a symbol that either unit missed
+reaches the merge at most 4 symbol periods and 4 cycles after that
+release, which is 10.5 cycles at 847 ps and 11.1 cycles at 769 ps. It
+therefore arrives inside the counted gap, where it starts the count
 again.
 
 After a link reset the gap always comes, so connects are not held off
 for good. Every CPort here is disconnected and no credit is returned,
 so the peer stops once it has spent the credit that it holds (at most
-seven full segments a CPort). A peer that sends nothing gives the gap 16
+seven full segments a CPort). A peer that sends nothing gives the gap G
 cycles after UTP transfers resume. After a disagreement, merging resumes
-at the first pause in the peer's traffic of at least 16 idle symbols.
-Segments that arrive before then are discarded ahead of header decode,
-so their credit is lost until the next connect, and the peer stops once
-its credit is spent.
+at the first pause in the peer's traffic of at least 16 idle symbols, in
+both grades. Such a pause puts 17 symbol periods between the stored
+symbols on each lane. The skew of 4 symbols, the gap, the 2 cycles of
+read-latency spread and the cycle in which the merge takes the last
+symbol need at most 15.7 of them at 847 ps (G + 3 cycles are 16,093 ps)
+and 15.8 at 769 ps (16,149 ps). Segments that arrive before then are
+discarded ahead of header decode, so their credit is lost until the next
+connect, and the peer stops once its credit is spent.
 
 A capture buffer that is full when a symbol arrives drops that symbol
 and flags the next symbol that it stores. The first pair after a restart
@@ -545,8 +579,88 @@ most 34 clk_core cycles from its first payload word to its last (the
 engine always offering or always ready), no received word is lost, and
 the lanes do not wait in ordinary traffic. A CPort that takes a word
 from the engine in every cycle while it transmits would ask its memory
-for about 1.29 accesses a cycle. The memory gives one, so over a long
-burst such a CPort accepts about 0.71 words a cycle.
+for about 1.29 accesses a cycle at 847 ps and 1.26 at 769 ps. The memory
+gives one, so over a long burst such a CPort accepts about 0.71 words a
+cycle at 847 ps and 0.74 at 769 ps.
+
+Core clock period
+-----------------
+
+A faster core takes more core cycles per lane symbol, 1.62 at 847 ps
+and 1.78 at 769 ps. A count of core cycles that waits for lane time
+therefore lasts less at 769 ps, while a buffer or mark that is sized for
+the lane side gains margin. The table lists every such count in the RTL
+with its figure at both periods. The restart gap is the only one that
+changes. Counts within the core alone, such as the bank read latency of
+6 cycles, the room limit of 221 words and the bound of 34 cycles on a
+UTP segment, do not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - count
+     - rule
+     - at 847 ps
+     - at 769 ps
+   * - merge restart gap G
+     - G - 1 cycles last more than 9 symbol periods (12,345 ps), and G
+       covers the skew and the read-latency spread
+     - 16 cycles, of which 15 last 12,705 ps
+     - 18 cycles, of which 17 last 13,073 ps. A gap of 16 would idle the
+       lanes for only 11,535 ps and break the rule.
+   * - skew cover of the gap
+     - 4 symbols of skew and 2 cycles of spread stay below G
+     - 8.5 of 16 cycles
+     - 9.1 of 18 cycles
+   * - idle run for a mark (capture unit)
+     - counted on the lane clock, 8 idle symbols
+     - 8 symbols, inside 15 idle cycles
+     - 8 symbols, inside 17 idle cycles
+   * - copy of a symbol missed at a flush release
+     - arrives within 4 symbol periods and 4 cycles of the release, so
+       inside the counted gap, which starts at least 3 cycles later
+     - 10.5 cycles, 7.5 into the gap
+     - 11.1 cycles, 8.1 into the gap
+   * - pause that restarts the lanes after a disagreement
+     - 16 idle symbols give 17 symbol periods, which must hold the skew
+       and G + 3 cycles
+     - 15.7 periods needed
+     - 15.8 periods needed
+   * - capture buffer, 16 entries
+     - holds a symbol for the skew, 4 cycles to the merge and 4 lane
+       cycles back, so 11 entries are needed
+     - 10.5 symbol periods
+     - 10.2 symbol periods
+   * - lane buffer settle count, 8 lane cycles (10,974 ps)
+     - outlasts the core seeing the acknowledge and stopping its
+       pointer, and that pointer crossing back, about 4 core and 4 lane
+       cycles
+     - 8,875 ps
+     - 8,563 ps
+   * - transmit buffer, 16 words with a mark of 12
+     - a 32-cycle ingress segment must not empty it
+     - at most 10 words leave and 2 stay. The catch-up takes about 15
+       cycles.
+     - at most 9 words leave and 3 stay. The catch-up takes about 13
+       cycles.
+   * - reassembly write buffer, 24 words with a mark of 12
+     - the words that arrive during an egress segment of up to 33 cycles
+       must fit
+     - 11 words arrive, 23 entries at most. Draining takes about 16
+       cycles.
+     - 10 words arrive, 22 entries at most. Draining takes about 14
+       cycles.
+   * - launch buffers, 8 entries with one kept for credit words
+     - the refill round trip, about 6 core and 4 lane cycles, must stay
+       within the link time that the entries hold
+     - 10.6 ns
+     - 10.1 ns
+   * - credit return bound, 8 cycles
+     - the freeing read reaches the launch buffer write in 6 core edges,
+       on the core clock alone
+     - 6.8 ns
+     - 6.2 ns, the same 6 edges
 
 Connect and disconnect
 ----------------------
@@ -705,8 +819,12 @@ device, peer CPort and class and leaves it disconnected.
 Revisions
 ---------
 
-INFO bits 15:8 tell the revisions apart. Release 1.1 is release 1.0
-with a layout ECO, so both have the same ports and pins.
+INFO bits 15:8 tell releases 1.0 and 1.1 apart. Release 1.1 is release
+1.0 with a layout ECO, so both have the same ports and pins. Release 2.0
+is a new layout of release 1.1's RTL for the 1.30 GHz grade, with the
+same ports, pins, pin order and outline. Its registers behave as in
+release 1.1, so it reads the same version, and software can't tell the
+two apart from INFO.
 
 ========  ============  =================================================
 release   INFO 15:8     difference from the release before
@@ -714,4 +832,7 @@ release   INFO 15:8     difference from the release before
 1.0       0x01          first release
 1.1       0x02          each capture unit flags a symbol lost in the
                         middle of a word (`Lost symbols`_)
+2.0       0x02          the 1.30 GHz grade: clk_core at 769 ps, and the
+                        merge's restart gap of 18 cycles, derived from
+                        the core period (`Lane alignment`_)
 ========  ============  =================================================
