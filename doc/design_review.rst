@@ -363,6 +363,15 @@ design stays as it was.
      - The register table says that QUEUES bits 24:16 include the words
        of an open segment. The RTL counts a segment's words only from
        its last word, in both releases.
-     - open
+     - fixed in the interface specification, as an erratum of releases
+       1.0, 1.1 and 2.0
      - Found by the lost-symbol case runs (``runs/lane_loss_cases.rst``).
-       No run checks the count of an open segment.
+       The register table now says what the RTL counts: the reassembly
+       write pointer, and so QUEUES, moves only with a segment's last
+       payload word. The RTL is kept because no software rule needs the
+       open segment's words. Credit already covers every segment that
+       the peer sends, and header decode checks each segment's cost
+       against the same count, which holds every earlier segment,
+       because only one segment is open at a time. No run reads
+       QUEUES while a segment is open, so the corrected text rests on
+       reading the RTL.

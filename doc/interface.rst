@@ -799,9 +799,12 @@ address          name        access  fields
 0x103 + 4k       QUEUES      RO      8:0 transmit queue words; 24:16 reassembly buffer words (see below)
 ===============  ==========  ======  =========================================
 
-QUEUES bits 24:16 count every word taken for the CPort's reassembly
-buffer (descriptors included) that the egress has not yet freed, the
-words of an open segment included.
+QUEUES bits 24:16 count the words (descriptor and payload) of every
+segment for the CPort whose last payload word header decode has passed
+to the reassembly buffer, until the egress frees them once the engine
+has taken the segment's last word. The words of an open segment are not
+counted. A segment therefore enters the count whole after its last
+payload word, and a dropped segment never enters it.
 
 STATUS bits: 0 link_reset, 1 tag_error, 2 tx_dropped, 3 rx_dropped,
 4 credit_error, 5 lane_resync, 6 refused. A write of 1 clears a bit; an
@@ -836,3 +839,14 @@ release   INFO 15:8     difference from the release before
                         merge's restart gap of 18 cycles, derived from
                         the core period (`Lane alignment`_)
 ========  ============  =================================================
+
+Earlier issues of this document had the error below. The RTL of every
+release behaves as the corrected text says.
+
+=======================  =============  ======================================
+erratum                  releases       correction
+=======================  =============  ======================================
+QUEUES bits 24:16        1.0, 1.1, 2.0  The words of an open segment are not
+                                        counted (`Registers`_). The table
+                                        said that they were.
+=======================  =============  ======================================
