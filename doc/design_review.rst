@@ -175,7 +175,8 @@ Second review
        stay so, and each word joins halves of two words.
      - high
      - The merge discards every symbol until both capture buffers have
-       been empty for 16 clk_core cycles, which no lane restart time
+       been empty for 16 clk_core cycles (18 at 769 ps, see S1), which
+       no lane restart time
        and skew can split, and then restarts only on a marked start or
        credit symbol on both lanes. It resynchronizes whenever the lanes
        disagree or a capture buffer overflowed. A first fix that marked
@@ -375,3 +376,58 @@ design stays as it was.
        because only one segment is open at a time. No run reads
        QUEUES while a segment is open, so the corrected text rests on
        reading the RTL.
+
+Review of the 1.30 GHz grade plan
+---------------------------------
+
+A reading of the plan for release 2.0, release 1.1 with clk_core at
+769 ps, found the four faults below. Each was fixed in the plan, and
+the last column names the run that must pass to close it. The figures
+of those runs are recorded with the runs, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - no.
+     - finding
+     - severity
+     - status
+   * - S1
+     - The plan kept the restart gap of 16 cycles. At 769 ps its last 15
+       cycles take 11,535 ps, only 8.4 symbol periods, so a restart pair
+       after a pause of about 8 or 9 idle symbols can be unmarked and
+       refused. The gap is now derived from the core period, 18 cycles
+       at 769 ps (17 x 769 ps = 13,073 ps, 9.5 symbol periods).
+     - high
+     - fixed in the plan; covered by the case run ``restart_pause`` of
+       the grade's case bench (``runs/grade_restart_case.rst``), with
+       peer pauses below and above the marking idle run at 769 ps,
+       which must fail on release 1.1's RTL at 769 ps and pass on
+       release 2.0, and by the lane restart model runs at the 2.0 ratio
+       (``runs/lane_restart_grade.rst``) with a gap of 18 cycles and a
+       fault run with 16.
+   * - S2
+     - The plan left the scan ports' functional budget at 40% of the
+       chain clock. On the clk_core chains that is 308 ps at 769 ps, 31
+       ps less than in release 1.1, while every other port budget is
+       kept. The grade gives the scan ports 44.2% of their chain clock,
+       340 of 769 ps, the UTP ports' budget.
+     - medium
+     - fixed in the plan; covered by the grade's sign-off port budgets
+       (check ``sdc``)
+   * - S3
+     - The plan held release 1.1's outline by area alone. The flow
+       solves the die from the netlist's area at 63% utilization, so a
+       netlist that synthesis sizes differently for 769 ps moves the
+       die, and the pins with it, off release 1.1's 493.34 x 122.04 um.
+     - medium
+     - fixed in the plan; covered by the die width and height goals and
+       the ``[frozen]`` ports, pins, pin_order and outline of the
+       grade's sign-off, taken from release 1.1's final layout
+   * - S4
+     - The plan gave each SRAM 2.2 mW for the IR analysis. The 2.0 mW
+       of release 1.1 scaled with the clock is 2.0 x 847 / 769 = 2.203
+       mW, so the grade counts 2.21 mW.
+     - note
+     - fixed in the plan; covered by the grade's sign-off ``ir`` check
