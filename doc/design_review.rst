@@ -235,7 +235,8 @@ stands at the commit that the README's figures come from.
      - ``runs/repeatability.rst``: two clean rebuilds of one commit equal
        at every stage. The variance came from comparing builds of
        different commits and from a make call that restarted the layout
-       over the ECO's result, which the netlist copy's time stamp caused.
+       over the routed repair stage's result, which the netlist copy's
+       time stamp caused.
    * - B2
      - Scan shift hold at FF (1.9 ps), clk_core skew (59.0 ps) and the
        spread of receive lane 0 (51.5 ps) sat within a few ps of their
