@@ -5,6 +5,8 @@ Kamet-NTL is the UniPro network and transport layer of a UFS device
 controller. It is placed in a strip between the UTP engine to the north
 and the data-link partition to the south, and it is built in ASAP7 as
 one flat level, ``kamet_ntl``, with a core clock of 1.18 GHz (847 ps).
+Release 2.0 is the same design in a 1.30 GHz grade (769 ps), as section
+Clocks says.
 
 On transmit, the block queues the engine's messages per CPort, cuts them
 into segments of up to 256 payload bytes, adds the network and transport
@@ -69,7 +71,9 @@ A 64-bit word takes two lane cycles of 1371.7 ps, so the two lanes
 together move 364.5 M words/s. The core moves one word per cycle, which
 is 1180.6 M words/s, or 3.24 times the link rate. A full segment is 34
 words on the link (two headers and 32 payload words), which takes
-93.3 ns or 110 clk_core cycles.
+93.3 ns or 110 clk_core cycles. At 769 ps the core moves 1300.4 M
+words/s, 3.57 times the link rate, and a full segment takes 121
+clk_core cycles.
 
 Pipelines
 ---------
@@ -113,9 +117,9 @@ asked again before the previous grant's updates have landed.
 A loop that also took in the credit select, the cost subtraction and the
 compare would be about 26 logic levels deep, 0.85 to 1.2 ns at SS,
 against about 700 ps left of the 847 ps cycle after uncertainty and
-register overheads. The arbiter, its pointers and the credit counters
-are placed together in the centre, and no signal from the banks enters
-the loop.
+register overheads, and about 620 ps of the 769 ps cycle. The arbiter,
+its pointers and the credit counters are placed together in the centre,
+and no signal from the banks enters the loop.
 
 Bank conflicts and throughput
 -----------------------------
@@ -169,6 +173,30 @@ cycles of transfers, and it crosses the UTP interface in at most 34
 cycles from its first payload word to its last when the engine is
 always offering (ingress) or always ready (egress).
 
+The figures above are for 847 ps. At 769 ps a link word takes 3.57 core
+cycles instead of 3.24, so the lane side needs fewer accesses a cycle
+and every buffer of this section gains margin. The sizes, marks and
+the bound of 34 cycles stay as they are.
+
+===============================================  ====================  ====================
+figure                                           847 ps                769 ps
+===============================================  ====================  ====================
+lane side reads of a transmitting CPort          0.29 a cycle          0.26 a cycle
+accesses asked with ingress in every cycle       1.29 a cycle          1.26 a cycle
+transmit buffer of 16 words, in link time        52 cycles             57 cycles
+words that leave during an ingress segment       10 at most            9 at most
+words left of the mark of 12                     2 at least            3 at least
+transmit catch-up                                about 15 cycles       about 13 cycles
+long-run ingress of a transmitting CPort         0.71 a cycle,         0.74 a cycle,
+                                                 840 M words/s         957 M words/s
+header words and launch buffers, in link time    about 32 cycles       about 36 cycles
+link idle per grant behind an ingress segment    about 2 link words    under 1 link word
+lane side writes of a receiving CPort            0.30 a cycle          0.27 a cycle
+words that arrive during an egress segment       11 at most            10 at most
+reassembly write buffer at its fullest           23 of 24 entries      22 of 24 entries
+receive drain                                    about 16 cycles       about 14 cycles
+===============================================  ====================  ====================
+
 Credit
 ------
 
@@ -179,13 +207,15 @@ holds seven (231 words), and the remaining 25 words cannot take an
 eighth.
 
 A peer that grants the whole buffer lets one CPort send seven full
-segments, 770 clk_core cycles of link time, before credit must come
-back. The return path inside the block is short. Credit words are
-placed ahead of segment words, and segment words are written only
-while both launch buffers have two free entries, which keeps one entry
-free for a credit word. The credit word therefore enters the launch
+segments, 770 clk_core cycles of link time (849 cycles at 769 ps, the
+same 653 ns), before credit must come back. The return path inside the
+block is short. Credit words are placed ahead of segment words, and
+segment words are written only while both launch buffers have two free
+entries, which keeps one entry free for a credit word. The credit word therefore enters the launch
 buffers within 8 clk_core cycles of the egress delivering the segment's
-last word, when no other credit word is waiting.
+last word, when no other credit word is waiting. The bound is kept in
+cycles in both grades, because the path lies on the core clock alone.
+It is 6.8 ns at 847 ps and 6.2 ns at 769 ps.
 
 The testbench holds every uncontended return to this bound with its
 credit return checker. A return starts at the clk_core edge at which the
@@ -199,18 +229,21 @@ takes place. The checker sees only the ports, so it places the write
 between the fourth and the third tx_clk rising edge before the credit
 word's first symbol and counts to the last clk_core edge in that span.
 Its count is therefore exact or one cycle long. In the min_segments run
-at commit 91854ba, 20 uncontended returns, one on each CPort, took at
-most 7 cycles by that count. Counted through the RTL, the write comes at
-the sixth edge after the read. You can run the measurement alone with
-``+test=credit_return``, and ``+credit_return_limit=N`` sets another
-bound.
+at commit 91854ba (847 ps), 20 uncontended returns, one on each CPort,
+took at most 7 cycles by that count. Counted through the RTL, the write
+comes at the sixth edge after the read at either period. The checker's
+span is one tx_clk period, 1.62 core cycles at 847 ps and 1.78 at
+769 ps, so its count stays exact or one cycle long in both grades. You
+can run the measurement alone with ``+test=credit_return``, and
+``+credit_return_limit=N`` sets another bound.
 
 Return credit is summed per CPort, so at most one credit word per CPort
 waits at a time. Each credit word takes one link word time (3.24
 cycles), so with all 20 CPorts waiting the last enters within about
-8 + 19 x 3.24 = 70 cycles. Under full load in both directions, credit
-words take at most one link word in 35 from the transmit traffic of
-the block, because there is at most one per received segment.
+8 + 19 x 3.24 = 70 cycles (59 ns). At 769 ps that is 8 + 19 x 3.57 =
+76 cycles (58 ns). Under full load in both directions, credit words
+take at most one link word in 35 from the transmit traffic of the
+block, because there is at most one per received segment.
 
 A segment that decode drops returns credit only if it passed all the
 header checks (device, CPort, connection, peer, length and free space),
@@ -223,19 +256,40 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-=====================  ================================  ===========  =====================
-clock                  source and pin                    period       setup / hold uncertainty
-=====================  ================================  ===========  =====================
-clk_core               controller PLL, north centre      847 ps       25 / 8 ps
-rx_fclk0, rx_fclk1     neighbour, south beside its lane  1371.7 ps    30 / 8 ps
-tx_clk                 neighbour, south between lanes    1371.7 ps    30 / 8 ps
-tx_fclk0, tx_fclk1     generated from tx_clk on the pin  1371.7 ps    30 / 8 ps
-hk_clk                 housekeeping, west end            10 ns        25 / 8 ps
-=====================  ================================  ===========  =====================
+=====================  ================================  ==============  =====================
+clock                  source and pin                    period          setup / hold uncertainty
+=====================  ================================  ==============  =====================
+clk_core               controller PLL, north centre      847 or 769 ps   25 / 8 ps
+rx_fclk0, rx_fclk1     neighbour, south beside its lane  1371.7 ps       30 / 8 ps
+tx_clk                 neighbour, south between lanes    1371.7 ps       30 / 8 ps
+tx_fclk0, tx_fclk1     generated from tx_clk on the pin  1371.7 ps       30 / 8 ps
+hk_clk                 housekeeping, west end            10 ns           25 / 8 ps
+=====================  ================================  ==============  =====================
 
 The clocks are asynchronous to one another. The periods above are for
 the functional mode. In scan shift all clocks run at 10 ns. The
 constraints are in ps and fF.
+
+The core clock is 847 ps (1.18 GHz) in releases 1.0 and 1.1 and 769 ps
+in the 1.30 GHz grade, release 2.0. Every other clock, uncertainty and
+sign-off target is the same in both grades, and so are the budgets of
+the UTP, register and lane ports. The constraints
+take the grade's core period, crossing bound and scan port share from
+one table, ``constraints/kamet_ntl_grade.sdc``, whose row is chosen by
+``KAMET_GRADE`` (1180 or 1300, set by ``make GRADE=1300``):
+
+=====  ===========  ==============  ================
+grade  core period  crossing bound  scan port share
+=====  ===========  ==============  ================
+1180   847 ps       847 ps          40%
+1300   769 ps       769 ps          44.22%
+=====  ===========  ==============  ================
+
+The RTL takes the core period as the parameter ``CORE_PERIOD_PS``
+(define ``KAMET_CORE_PERIOD_PS``), from which the merge derives its
+restart gap (interface specification, section Lane alignment). The
+sections below give the grade's figure wherever a size or margin
+follows from the core period.
 
 Crossings
 ~~~~~~~~~
@@ -243,7 +297,7 @@ Crossings
 ===========================  ===================================================================
 crossing                     structure
 ===========================  ===================================================================
-rx_fclk0/1 to clk_core       capture buffer, an asynchronous FIFO of 8 symbols with Gray pointers and two-stage synchronizers
+rx_fclk0/1 to clk_core       capture buffer, an asynchronous FIFO of 16 symbols with Gray pointers and two-stage synchronizers
 clk_core to tx_clk           launch buffer per lane, an asynchronous FIFO of 8 entries of 34 bits with the same structure
 hk_clk and clk_core          four-phase request and acknowledge, with address, write data and read data held while the request is up
 lane buffer flush            request from the core and acknowledge from the lane domain, each through a synchronizer
@@ -251,14 +305,16 @@ raw reset                    the reset port into its domain's synchronizer
 ===========================  ===================================================================
 
 All crossing paths and raw reset paths are bounded by
-``set_max_delay -ignore_clock_latency`` of at most 847 ps, with
-``set_false_path -hold``. No other path carries an exception, and each
-exception carries its written reason in the constraints. The transmit
-lane outputs are constrained against the falling edge of their
-forwarded clock, on which the neighbour captures. Their output delays
-are half a period less 70 ps (-max) and 70 ps less half a period
-(-min), which places the window of 70 ps on either side of the rising
-edge that launches the data.
+``set_max_delay -ignore_clock_latency`` of one core period (847 ps, or
+769 ps in the 1.30 GHz grade), with ``set_false_path -hold``. The Gray
+pointer bits must all arrive within one period of the faster clock,
+which is clk_core in every pair and in both grades. No other path
+carries an exception, and each exception carries its written reason in
+the constraints. The transmit lane outputs are constrained against the
+falling edge of their forwarded clock, on which the neighbour captures.
+Their output delays are half a period less 70 ps (-max) and 70 ps less
+half a period (-min), which places the window of 70 ps on either side
+of the rising edge that launches the data.
 
 The launch pacer reads both launch FIFOs with one read enable, asserted
 only when both hold an entry at the start of a word, so the two halves
@@ -321,7 +377,11 @@ and starts unknown, which corrupts any queue that wraps.
 
 In scan shift all ports are timed at 2 ns in and out of the 10 ns shift
 clock. In the functional mode the scan ports get 40% of their chain
-clock's period on each side.
+clock's period on each side, which is 339 ps on the clk_core chains.
+The 1.30 GHz grade gives them 44.22%, so that the clk_core chains keep
+340 of its 769 ps, the budget of the UTP ports. The share applies to
+every chain, so the lane and hk_clk chains also get 44.22% of their
+clock in that grade.
 
 The project adds two test checks. A shift simulation passes a pattern
 through each chain of the final netlist, and a short four-state
@@ -484,7 +544,8 @@ Static IR drop is limited to 3% on each of VDD and VSS at the SS corner
 instance with its power at the workload, from the workload's activity on
 the final netlist. Each SRAM gets the 2.0 mW of the specification on top
 of its own power from its Liberty view, which is typical-only, so the
-SRAM figures are estimates.
+SRAM figures are estimates. In the 1.30 GHz grade each SRAM gets
+2.21 mW, the 2.0 mW scaled with the clock (2.203 mW, rounded up).
 
 The sign-off run of release 1.0 (commit 4c6e83a, from an empty build
 folder) gives these figures at the workload:
@@ -499,7 +560,10 @@ total                       238.2 mW  378 mA
 ==========================  ========  =========
 
 The SRAMs therefore ask for an effective grid resistance below
-18.9 mV / 337 mA = 0.056 ohm from the M9 pins to their pins.
+18.9 mV / 337 mA = 0.056 ohm from the M9 pins to their pins. At 769 ps
+every load that follows the clock grows by 847 / 769 = 1.10. If the
+SRAMs' 337 mA grow with it, to about 371 mA, they ask for about
+0.051 ohm. The grade's own sign-off IR run gives its figures.
 
 The cells' 41 mA spread over the 29,500 um2 of rows is 1.4 uA/um2. A
 rail feeds a band 0.54 um high, so it carries 0.76 uA per um of its
@@ -540,6 +604,12 @@ arrive up to 35 ps apart once routed. The bound costs about 35 ps of
 insertion. The SRAM clock pins are on the same register tree as their
 bank registers. Each hangs through a strong buffer beside its pin on the
 parent of a register leaf, because the pin loads as much as 40 flops.
+
+The 1.30 GHz grade keeps the insertion target of 380 ps and the skew
+target of 60 ps, so the 78 ps that the period loses come out of the
+logic's share of the cycle. The skew then takes 7.8% of the period
+instead of 7.1%. Insertion does not enter the crossings, which are
+bounded without clock latency.
 
 .. image:: clock_tree.png
    :width: 100%
@@ -590,7 +660,8 @@ written failed, and each is now settled:
 case                        settled by                                       test
 ==========================  ===============================================  =====================================
 lanes restart apart         the merge restarts only after both capture       lanes, reset_rx0; restart_apart
-                            buffers have been empty for 16 cycles
+                            buffers have been empty for 16 cycles (18 at
+                            769 ps)
 connect while unaligned     a connect is refused while LINK bit 1 is low     connect_while_unaligned
 stale credit at reconnect   software waits 200 ns after both disconnects     connect_without_drain
                             (integration notes)
@@ -641,6 +712,11 @@ segment_cycles                       34 cycles at most               workload ru
 tx_lane_busy_pct                     95% at least                    workload run
 credit return, no contention         8 clk_core cycles at most       min_segments run
 ===================================  ==============================  ======================================
+
+The 1.30 GHz grade is held to the same targets with clk_core at 769 ps.
+Its UTP port budget of 340 ps is then 44.2% of the core period instead
+of 40.1%, and its sign-off also keeps release 1.1's ports, pins, pin
+order and outline.
 
 Verification
 ------------
