@@ -82,3 +82,8 @@ export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 # Run
 export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
+
+# Settings of the 1.30 GHz grade, which the constraints read as KAMET_GRADE
+ifeq ($(KAMET_GRADE),1300)
+include $(FLOW_DIR)/config_1300.mk
+endif
