@@ -257,7 +257,7 @@ check-route-bad:
 	grep -F "FAIL macro" $(LOGS)/check_route_bad.log
 	grep -F "unrouted nets" $(LOGS)/check_route_bad.log
 	grep -F "supply pins are not connected" $(LOGS)/check_route_bad.log
-	grep -E "FAIL $(TOP):slack:setup/func/SS is -[0-9.]+ ps and not pending" $(LOGS)/check_route_bad.log
+	grep -E "FAIL $(SIGNOFF_NAME):slack:setup/func/SS is -[0-9.]+ ps and not pending" $(LOGS)/check_route_bad.log
 	@echo "check-route-bad: the routed checks failed on the broken design, as they must"
 
 # Continuous integration: the flow at full size through placement, and

@@ -123,11 +123,11 @@ eco1-signoff: eco1-build
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	exit $$status
 
-# Hand-off views: release 1.1 from the ECO's database, and release 1.0
-# on request, each in a folder of its own
-.PHONY: handoff handoff-1.0
-handoff: $(ECO1_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory handoff-views RESULTS=$(ECO1_RESULTS) HANDOFF=$(CURDIR)/build/handoff
+# Hand-off views of release 1.1 from the ECO's database, and of release
+# 1.0, each in a folder of its own (make handoff gives release 2.0's)
+.PHONY: handoff-1.1 handoff-1.0
+handoff-1.1: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff-views RESULTS=$(ECO1_RESULTS) HANDOFF=$(CURDIR)/build/handoff_1_1
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(CURDIR)/build/handoff_1_0

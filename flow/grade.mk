@@ -50,3 +50,8 @@ signoff-2.0: release-1.1-def
 	signoff run signoff/kamet_ntl_1300.toml $(GRADE_SIGNOFF_ARGS) --out build/signoff/grade1300 || status=1; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) own-checks || status=1; \
 	exit $$status
+
+# Hand-off views of release 2.0 from the grade's final results
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) handoff-views HANDOFF=$(CURDIR)/build/handoff

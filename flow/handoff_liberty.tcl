@@ -54,7 +54,8 @@ foreach {from to} {clk_core utp_tx_ready clk_core utp_rx_valid hk_clk reg_ack tx
 
 # Measure the latest clock-to-output of each interface. The clocks are
 # propagated, so the arrival holds the insertion inside the block.
-create_clock -name clk_core -period 847 [get_ports clk_core]
+source [file join [file dirname [info script]] .. constraints kamet_ntl_grade.sdc]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name tx_clk -period 1371.7 [get_ports tx_clk]
 create_clock -name hk_clk -period 10000 [get_ports hk_clk]
 set_propagated_clock [all_clocks]
