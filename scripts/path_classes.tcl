@@ -19,7 +19,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
 set classes {
     crossing      {}
     utp_port      {^utp_}
-    sram_read     {u_bank_row\.(g_group\[[0-9]+\]\.(g_port\[[0-9]+\]\.g_read|g_bank\[[0-9]+\]\.g_present\.read)|group_data|read_)|u_macro/|u_sram}
+    sram_read     {u_bank_row\.(g_port\[[0-9]+\]\.g_read|port_read|group_data|g_group\[[0-9]+\]\.(bank_data|g_port\[[0-9]+\]\.g_read))|u_macro/}
     reassembly    {^u_rx_path\.u_(reassembly|write_buffer)}
     grant_loop    {^u_tx_path\.u_arbiter\.}
     credit_unit   {^u_tx_path\.u_credit\.}
@@ -51,10 +51,9 @@ proc path_class {start end start_clock end_clock} {
     return other
 }
 
-# Count the failing endpoints of each class
-set limit [expr {[info exists ::env(CHECK_PATH_LIMIT)] ? $::env(CHECK_PATH_LIMIT) : 50000}]
-set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0]
-puts "classes: [llength $paths] failing endpoints"
+# Take the worst path to every endpoint, and count those that fail
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 1e9]
+puts "classes: [llength $paths] endpoints timed"
 set counts [dict create]
 set worst [dict create]
 set example [dict create]
@@ -64,8 +63,10 @@ foreach path $paths {
     set end_pin [get_property $path endpoint]
     set start [get_full_name $start_pin]
     set end [get_full_name $end_pin]
-    set start_clock [get_property [get_property $path startpoint_clock] full_name]
-    set end_clock [get_property [get_property $path endpoint_clock] full_name]
+    set start_clock ""
+    set end_clock ""
+    catch {set start_clock [get_property [get_property $path startpoint_clock] full_name]}
+    catch {set end_clock [get_property [get_property $path endpoint_clock] full_name]}
     set class [path_class $start $end $start_clock $end_clock]
     foreach bound {0 -25 -50} {
         if {$slack < $bound} {
