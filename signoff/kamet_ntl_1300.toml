@@ -107,6 +107,23 @@ plusargs = [
   "+case=cut_both_lanes +seed=14",
 ]
 
+# Grade bench: restarts after pauses around the marking idle run, at the
+# grade's core period
+[[extra_bench]]
+top = "kamet_grade_cases_tb"
+files = [
+  "build/eco1/source/tb/fakeram_256x64.sv", "build/eco1/source/model/kamet_ntl_pkg.sv",
+  "build/eco1/source/model/kamet_ntl_model.sv", "build/eco1/source/tb/kamet_tb_pkg.sv",
+  "build/eco1/source/tb/kamet_engine.sv", "build/eco1/source/tb/kamet_link_peer.sv",
+  "build/eco1/source/tb/kamet_reg_driver.sv", "build/eco1/source/tb/kamet_forward_check.sv",
+  "tb/kamet_grade_cases_tb.sv",
+]
+plusargs = [
+  "+case=restart_pause +seed=1",
+  "+case=restart_pause +seed=2",
+  "+case=restart_pause +seed=3",
+]
+
 # Release 2.0 takes release 1.1's place in the chip, so its ports, pins,
 # pin order and outline are those of release 1.1's final layout.
 [frozen]
