@@ -233,3 +233,34 @@ Not run
   level rounds.
 - Gate-level and mutant runs of this bench, and the locked case bench on
   release 2.0.
+
+Release 1.1's gap at faster core clocks
+---------------------------------------
+
+Release 1.1's sources were also run at faster core periods without the
+define, so with the gap of 16 cycles, and once with the rule of release
+2.0 at the fastest of them (commit 0cc21b2, seeds 1 to 3):
+
+==============================  =====  ============
+build                           gap    seeds 1 to 3
+==============================  =====  ============
+release 1.1 at 700 ps           16     3 pass
+release 1.1 at 680 ps           16     2 pass, 1 fail
+release 1.1 at 660 ps           16     3 fail
+release 1.1 at 640 ps           16     3 fail
+define 640, run at 640 ps       21     3 pass
+==============================  =====  ============
+
+The failing runs give the same lines as the short gaps above, for
+example at 640 ps:
+
+.. code-block:: text
+
+   ERROR at 4943.109 ns: STATUS.lane_resync set by pauses without a fault, so a restart pair after a gap was refused (STATUS 00000028)
+
+So the gap of 16 cycles first fails between 700 and 680 ps in the
+simulator, where a stored symbol always reaches the merge three cycles
+after it is stored, and the gap that the RTL derives from the period
+passes at 640 ps. At 769 ps the case passes on both releases, and the
+check's proof is the failure of the gap of 16 at 680 ps and below and of
+the short gaps at 769 ps.
