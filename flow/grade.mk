@@ -11,6 +11,7 @@ GRADE_DESIGN := $(GRADE_2_0_DIR)/design.json
 ifneq ($(GRADE),1180)
 $(RTL_FILES): $(ECO1_STAMP) ;
 $(NETLIST): $(ECO1_STAMP)
+place-check: $(GRADE_DESIGN)
 endif
 
 $(GRADE_DESIGN): $(ECO1_DESIGN) constraints/kamet_ntl_grade.sdc

@@ -41,6 +41,14 @@ step eco-bench bash -c "make --no-print-directory eco1-source && \
   signoff run signoff/kamet_ntl_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-bench"
 step eco make eco1-ci
 
+# Check release 2.0's sources and benches at its core period, run its flow
+# through detailed routing with its checks, and prove its routed netlist
+# equal to its RTL
+step grade-bench bash -c "make --no-print-directory GRADE=1180 eco1-source && make --no-print-directory grade-source && \
+  signoff run signoff/kamet_ntl_1300.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-bench"
+step grade-flow make GRADE=1300 ci-flow
+step grade-equivalence make GRADE=1300 equivalence
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
