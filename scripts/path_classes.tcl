@@ -4,12 +4,18 @@ foreach library $::env(CHECK_LIBS) {
     read_liberty $library
 }
 read_db $::env(CHECK_ODB)
-read_sdc $::env(CHECK_SDC)
-source $::env(CHECK_RC)
+
+# Time a routed layout on its tree, and a placed one with ideal clocks
 if {[info exists ::env(CHECK_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+    source $::env(CHECK_RC)
     read_spef $::env(CHECK_SPEF)
     puts "classes: parasitics from $::env(CHECK_SPEF)"
 } else {
+    read_sdc $::env(CHECK_SDC)
+    source $::env(CHECK_RC)
     estimate_parasitics -placement
     puts "classes: placement parasitics"
 }
