@@ -35,3 +35,8 @@ signoff_2765554,signoff_excerpt.txt,signoff,20,15.0,0.0,10.7,7,0,10654.0,66096
 release_1_0_4c6e83a,release_1_0.rst,signoff,20,15.0,0.0,10.7,7,0,10654.0,66096
 eco1_d40314a,eco1.rst,signoff,20,15.0,0.0,10.7,,0,10656.1,66108
 release_1_1_4466b6b,release_1_1.rst,signoff,20,15.0,0.0,10.7,,0,10656.1,66108
+grade_measure_b0d2851,grade_1300.rst,placement,20,-58.2,,,,,,
+grade_attempt1_02568e6,grade_1300.rst,route,20,13.7,0.0,14.7,15,0,,
+grade_attempt2_band_region,grade_1300.rst,global route,20,,,,10,,,
+grade_attempt3_82b8fd1,grade_1300.rst,route,20,26.5,0.0,12.8,0,0,,
+signoff_grade_82b8fd1,grade_1300.rst,signoff,20,28.1,0.0,9.1,0,0,10383.4,62955
