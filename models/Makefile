@@ -8,11 +8,12 @@ CFLAGS := -O2 -mcx16
 
 # Runs: name, model, and the constants that the run changes
 RUNS := traffic link_reset disconnect foreign pipeline pipeline_no_reset lane_restart \
-        lane_loss lost_first_1_0
+        lane_loss lost_first_1_0 lane_restart_2_0_below lane_restart_2_0_above gap_16_2_0
 FAULTS := connect_without_drain connect_while_unaligned lanes_restart_apart return_foreign_drop \
           grant_while_pending return_cleared_on_send \
           flaw_ownership flaw_data flaw_order flaw_deadlock \
-          lane_restart_during_hold lost_second_1_0 cut_one_lane_1_0 cut_both_lanes_1_0
+          lane_restart_during_hold lost_second_1_0 cut_one_lane_1_0 cut_both_lanes_1_0 \
+          gap_14_2_0
 
 traffic_MODEL := kamet_messages
 traffic_SET := LINK_RESETS=0 DISCONNECTS=0 FOREIGN_SEGMENTS=0
@@ -34,6 +35,14 @@ lane_loss_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
 lost_first_1_0_MODEL := kamet_lane_restart
 lost_first_1_0_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
                       LOSE_FIRST=true PHASE_CHECK=false
+
+# Release 2.0 lane ratio 1371.7 / 769 = 1.7837 lies between 16/9 and 9/5
+lane_restart_2_0_below_MODEL := kamet_lane_restart
+lane_restart_2_0_below_SET := $(lane_restart_SET) CORE_PERIOD=9 LANE_PERIOD=16 GAP=18
+lane_restart_2_0_above_MODEL := kamet_lane_restart
+lane_restart_2_0_above_SET := $(lane_restart_SET) CORE_PERIOD=5 LANE_PERIOD=9 GAP=18
+gap_16_2_0_MODEL := kamet_lane_restart
+gap_16_2_0_SET := $(lane_restart_SET) CORE_PERIOD=5 LANE_PERIOD=9 GAP=16
 
 connect_without_drain_MODEL := kamet_messages
 connect_without_drain_SET := LINK_RESETS=1 DISCONNECTS=0 FOREIGN_SEGMENTS=0 PEER_MESSAGES=0 DRAIN_BEFORE_CONNECT=false
@@ -66,6 +75,8 @@ cut_one_lane_1_0_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSS
 cut_both_lanes_1_0_MODEL := kamet_lane_restart
 cut_both_lanes_1_0_SET := WORDS=3 TYPES=2 SKEW_CHANGES=false QUIET_START=true LOSSES=1 \
                           CUT_BOTH=true PHASE_CHECK=false
+gap_14_2_0_MODEL := kamet_lane_restart
+gap_14_2_0_SET := $(lane_restart_SET) CORE_PERIOD=9 LANE_PERIOD=16 GAP=14
 
 .PHONY: model faults clean
 .SECONDARY:

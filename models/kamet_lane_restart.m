@@ -1,7 +1,7 @@
 -- Kamet-NTL lane restart
 
 const
-  -- Time in units of 1/8 clk_core cycle: 847 ps and 1371.7 ps become 8 and 13
+  -- Time in units of 1/CORE_PERIOD clk_core cycle: 847 ps and 1371.7 ps are 8 and 13
   CORE_PERIOD : 8;
   LANE_PERIOD : 13;
 
