@@ -617,6 +617,14 @@ the ``faults`` runs ``lost_second_1_0``, ``cut_one_lane_1_0`` and
 ``cut_both_lanes_1_0`` each find a word joined from two words, and the
 run record "Lost symbols in the lane restart model" gives their traces.
 
+At the 769 ps core clock of release 2.0, the runs
+``lane_restart_2_0_below`` and ``lane_restart_2_0_above`` pass with the
+merge's gap of 18 cycles at lane to core ratios just below and above
+1.7837, as does ``gap_16_2_0`` with the 16 cycles of release 1.1. The
+``faults`` run ``gap_14_2_0`` leaves the restart pair unmarked after a
+pause of 7 idle symbols, and the run record "Lane restart at the 1.30
+GHz grade" gives the figures and the trace.
+
 Sign-off targets
 ----------------
 
