@@ -383,8 +383,7 @@ Review of the 1.30 GHz grade plan
 
 A reading of the plan for release 2.0, release 1.1 with clk_core at
 769 ps, found the four faults below. Each was fixed in the plan, and
-the last column names the run that must pass to close it. The figures
-of those runs are recorded with the runs, not here.
+the last column gives the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -401,13 +400,18 @@ of those runs are recorded with the runs, not here.
        refused. The gap is now derived from the core period, 18 cycles
        at 769 ps (17 x 769 ps = 13,073 ps, 9.5 symbol periods).
      - high
-     - fixed in the plan; covered by the case run ``restart_pause`` of
-       the grade's case bench (``runs/grade_restart_case.rst``), with
-       peer pauses below and above the marking idle run at 769 ps,
-       which must fail on release 1.1's RTL at 769 ps and pass on
-       release 2.0, and by the lane restart model runs at the 2.0 ratio
-       (``runs/lane_restart_grade.rst``) with a gap of 18 cycles and a
-       fault run with 16.
+     - fixed: release 2.0 derives the gap, 18 cycles at 769 ps. The
+       failing case itself does not occur. The case run
+       ``restart_pause`` of the grade's bench, with peer pauses of 7, 8,
+       9 and 16 idle symbols at skews of 0 and 4, passes on release 2.0
+       and also on release 1.1's RTL at 769 ps, and release 1.1's gap of
+       16 first fails between 700 and 680 ps
+       (``runs/grade_restart_case.rst``). The lane restart model at the
+       2.0 ratio, bracketed by 16/9 and 9/5, passes with 18 cycles and
+       with 16, and finds the unmarked pair with 14
+       (``runs/lane_restart_grade.rst``). An unmarked pair needs a run
+       of at most 7 idle symbols, so the gap must only outlast 8 symbol
+       periods, and the plan's rule of 9 keeps a margin.
    * - S2
      - The plan left the scan ports' functional budget at 40% of the
        chain clock. On the clk_core chains that is 308 ps at 769 ps, 31
@@ -415,20 +419,24 @@ of those runs are recorded with the runs, not here.
        kept. The grade gives the scan ports 44.2% of their chain clock,
        340 of 769 ps, the UTP ports' budget.
      - medium
-     - fixed in the plan; covered by the grade's sign-off port budgets
-       (check ``sdc``)
+     - fixed: the grade's constraints give the scan ports 44.22% of
+       their chain clock, and the grade's sign-off ``sdc`` check passes
+       (``runs/grade_1300.rst``)
    * - S3
      - The plan held release 1.1's outline by area alone. The flow
        solves the die from the netlist's area at 63% utilization, so a
        netlist that synthesis sizes differently for 769 ps moves the
        die, and the pins with it, off release 1.1's 493.34 x 122.04 um.
      - medium
-     - fixed in the plan; covered by the die width and height goals and
-       the ``[frozen]`` ports, pins, pin_order and outline of the
-       grade's sign-off, taken from release 1.1's final layout
+     - fixed: the grade's sign-off passes the goals on die width and
+       height (493.344 x 122.04 um) and ``frozen`` finds 0 changes of
+       ports, pins, pin order and outline against release 1.1's final
+       DEF (``runs/grade_1300.rst``)
    * - S4
      - The plan gave each SRAM 2.2 mW for the IR analysis. The 2.0 mW
        of release 1.1 scaled with the clock is 2.0 x 847 / 769 = 2.203
        mW, so the grade counts 2.21 mW.
      - note
-     - fixed in the plan; covered by the grade's sign-off ``ir`` check
+     - fixed: the grade's sign-off ``ir`` check counts 2.21 mW for each
+       SRAM and passes with 2.54% on VDD and 2.06% on VSS
+       (``runs/grade_1300.rst``)

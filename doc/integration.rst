@@ -9,13 +9,19 @@ that you integrate against is defined in the interface specification.
 This page covers what the chip must provide around the block, what it
 gets with the hand-off, and what was not checked.
 
-The hand-off is that of release 1.1, which ``make handoff`` writes from
-the database of the layout ECO on release 1.0. The ECO keeps every port,
-pin, pin order, the outline, the supply straps and the placement of
-release 1.0, so a chip floorplanned with release 1.0 takes release 1.1
-unchanged. Software tells the two apart by INFO bits 15:8 (0x01 and
-0x02), and the interface specification gives what else differs under
-Revisions. ``make handoff-1.0`` writes the views of release 1.0.
+The hand-off is that of release 2.0, the 1.30 GHz grade of release 1.1,
+which ``make handoff`` writes from the grade's final database. Release
+2.0 is a new layout of release 1.1's function with clk_core at 769 ps.
+It keeps every port, pin, pin order, the outline and the supply straps
+of releases 1.0 and 1.1, so a chip floorplanned with either takes
+release 2.0 unchanged. The sign-off's ``frozen`` check shows it: it
+compares the ports, pins, pin order and outline of release 2.0 with
+release 1.1's final DEF and finds no change. The pin orders for both
+neighbours in the pin order document therefore hold for all three
+releases. Software tells release 1.0 apart by INFO bits 15:8 (0x01).
+Releases 1.1 and 2.0 both read 0x02, and the interface specification
+gives what differs under Revisions. ``make handoff-1.1`` and ``make
+handoff-1.0`` write the views of the earlier releases.
 
 Every measured figure on this page names the run that made it, the
 sign-off run or the hand-off run, which are described in section Runs.
@@ -26,7 +32,7 @@ Clocks
 ==================  ===========  ========================================  ==================================
 clock               period       source                                    pin
 ==================  ===========  ========================================  ==================================
-clk_core            847 ps       controller PLL                            north, centre
+clk_core            769 ps       controller PLL                            north, centre
 rx_fclk0, rx_fclk1  1371.7 ps    data-link partition, with each rx lane    south, beside its lane
 tx_clk              1371.7 ps    data-link partition                       south, between the tx lanes
 tx_fclk0, tx_fclk1  1371.7 ps    output, a copy of tx_clk per tx lane      south, beside its lane
@@ -36,6 +42,15 @@ hk_clk              10 ns        housekeeping clock                        west
 The clocks are asynchronous to one another, and you need no phase
 relation between them. In scan shift all clocks run at 10 ns.
 
+Release 2.0 may be used with clk_core from 769 ps (1.30 GHz) to 847 ps
+(1.18 GHz). It is closed at 769 ps, and a longer period only adds setup
+slack, since hold does not depend on the period and every crossing is
+bounded within one core period. The merge's restart gap of 18 cycles
+keeps the interface specification's promise, a restart after a pause
+of 16 idle symbols, up to 847 ps. At a longer period the peer needs a
+longer pause, so release 1.1 serves slower clocks. Releases 1.0 and 1.1
+run clk_core at 847 ps.
+
 The clock trees inside the block were built with these insertion delays,
 from each clock pin to the latest register or SRAM clock pin, at SS with
 5% OCV (sign-off run). The specification's limits are 380 ps of
@@ -44,11 +59,11 @@ insertion on every clock and 60 ps of skew on clk_core.
 ==========  =========  =======
 clock       insertion  skew
 ==========  =========  =======
-clk_core    286.3 ps   51.7 ps
-rx_fclk0    111.1 ps   72.9 ps
-rx_fclk1    104.5 ps   68.6 ps
-tx_clk      69.5 ps    6.7 ps
-hk_clk      62.4 ps    5.7 ps
+clk_core    286.7 ps   54.6 ps
+rx_fclk0    97.4 ps    61.3 ps
+rx_fclk1    103.0 ps   67.7 ps
+tx_clk      68.3 ps    7.0 ps
+hk_clk      61.9 ps    4.7 ps
 ==========  =========  =======
 
 The receive lane clocks reach their 18 capture flops about 45 ps from
@@ -59,7 +74,7 @@ receive budget is the spread of each lane, given below.
 The Liberty views give each clock pin's earliest and latest insertion as
 a table over the input slew, so that the chip's clock tree can balance
 the block against its own sinks. The UTP budgets count from the mean
-clk_core arrival at the block's registers, 257.9 ps at SS (sign-off run),
+clk_core arrival at the block's registers, 255.8 ps at SS (sign-off run),
 not from the clk_core pin. Balance the chip's clk_core tree so that the
 engine's registers see the edge at that time, or take the difference
 out of the engine's share of the budgets.
@@ -122,7 +137,7 @@ ports               clock         budget at the pins                            
                                   the rising edge
 ``tx0_*, tx1_*``    tx_fclkN      the block changes data within 70 ps of the rising    the rising edge of tx_fclkN at its pin
                                   edge, the neighbour captures on the falling edge
-``scan_*``          chain clock   40% of the chain clock's period in and out           the mean arrival of the chain clock
+``scan_*``          chain clock   44.22% of the chain clock's period in and out        the mean arrival of the chain clock
 every port          its clock     2 ns in and out of the 10 ns clock, in scan shift    the mean arrival of that clock
 ==================  ============  ===================================================  ================================================
 
@@ -156,16 +171,16 @@ transmit pin. Their results are these (hand-off run, SS with 5% OCV):
 =====================  ===============================  =======  ======================================
 lane                   measure                          limit    result
 =====================  ===============================  =======  ======================================
-receive lane 0         data-to-clock spread at the      60 ps    39.4 ps
+receive lane 0         data-to-clock spread at the      60 ps    33.9 ps
                        capture flops, from the pins
-receive lane 1         the same                         60 ps    24.3 ps
-transmit lane 0        data change against the rising   70 ps    43.2 ps, changes from -32.7 to 43.2 ps
+receive lane 1         the same                         60 ps    21.7 ps
+transmit lane 0        data change against the rising   70 ps    31.3 ps, changes from -31.3 to 20.2 ps
                        edge of tx_fclk0 at the pins
-transmit lane 1        the same against tx_fclk1        70 ps    44.8 ps, changes from -44.8 to 41.9 ps
+transmit lane 1        the same against tx_fclk1        70 ps    29.2 ps, changes from -29.2 to 19.7 ps
 =====================  ===============================  =======  ======================================
 
-The forwarded clocks leave the block 160.5 to 184.0 ps (tx_fclk0) and
-165.9 to 189.6 ps (tx_fclk1) after the tx_clk edge, with OCV (hand-off
+The forwarded clocks leave the block 140.5 to 160.3 ps (tx_fclk0) and
+140.0 to 159.7 ps (tx_fclk1) after the tx_clk edge, with OCV (hand-off
 run).
 
 Power
@@ -197,9 +212,11 @@ Route the chip's signals around the block, and place no chip strap on M8
 over it. M9 carries only the supply pins. A chip strap on M9 that
 crosses the block must lie on a block strap of the same net.
 
-The block's static IR drop is 1.30% (8.2 mV) on VDD and 1.12% (7.1 mV)
-on VSS at SS, with every SRAM active at 2.0 mW (sign-off run), against the specification's 3% on each
-rail. It was computed with each net held at the supply on all of
+The block's static IR drop is 2.54% (16.0 mV) on VDD and 2.06% (12.9
+mV) on VSS at SS, with every SRAM active at 2.21 mW (sign-off run),
+against the specification's 3% on each rail. Release 2.0 joins each SRAM
+to the straps only over its write data and address pins, which keeps
+M6 free where the read path crosses the SRAMs. It was computed with each net held at the supply on all of
 its M9 straps, 45 for VDD and 46 for VSS, so your grid must reach every
 strap. The drop of the chip grid down to the straps adds to the block's
 own, so the chip's IR budget must leave the block its 3%.
@@ -218,9 +235,10 @@ interface.
 
 Expect ``utp_tx_ready`` to fall between segments even with room. After a
 full segment into a CPort that is also transmitting, ready is low for
-about 15 to 21 cycles while the lane side catches up on that CPort's
-queue. Over a long run such a CPort accepts about 0.71 words per cycle,
-and any other CPort one word per cycle.
+about 13 to 19 cycles at 769 ps (15 to 21 at 847 ps) while the lane
+side catches up on that CPort's queue. Over a long run such a CPort
+accepts about 0.74 words per cycle at 769 ps (0.71 at 847 ps), and any
+other CPort one word per cycle.
 
 A message that you start must be finished through its word with
 ``utp_tx_last``, even if its CPort is disconnected meanwhile. The block
@@ -236,8 +254,8 @@ its words, and the segments of one CPort arrive in order. Messages of
 different CPorts interleave at segment boundaries, so you must
 reassemble per CPort, using ``utp_rx_last`` for the end of a message.
 You may hold ``utp_rx_ready`` low at any time. ``utp_rx_valid`` also
-falls for about 16 cycles after a segment when received words for the
-same CPort wait to be written into its buffer.
+falls for about 14 cycles at 769 ps (16 at 847 ps) after a segment when
+received words for the same CPort wait to be written into its buffer.
 
 Link reset handshake
 ~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +334,9 @@ synchronizers, merge and header decode, 10 clk_core cycles   9 ns
 total                                                        101 ns
 ===========================================================  ======
 
-200 ns leaves about a factor of two for the peer's own pipeline. If the
+The clk_core rows are given at 847 ps and are shorter at 769 ps, so
+the total holds for every release. 200 ns leaves about a factor of two
+for the peer's own pipeline. If the
 peer buffers more than this block, add the time that its buffers take to
 empty at the link rate.
 
@@ -342,9 +362,9 @@ Recovery after a link reset
 #. Agree fresh credit with the peer, whose buffers must also be empty
    for these connections.
 #. Read LINK until bit 1 is 1. It rises once both receive lanes have
-   been idle for 16 clk_core cycles, which happens when the peer has
-   spent its credit or sends nothing. CONFIG writes that connect are
-   refused until then.
+   been idle for 18 clk_core cycles (16 in releases 1.0 and 1.1), which
+   happens when the peer has spent its credit or sends nothing. CONFIG
+   writes that connect are refused until then.
 #. For each CPort that you use, write CREDIT if the agreed credit
    differs, then write CONFIG with bit 24 set. After a lane or transmit
    reset the peer fields and CREDIT are kept, so the CONFIG write can
@@ -433,11 +453,11 @@ check                                result
 ===================================  ============================================================
 LEF against the final DEF            493.344 x 122.04 um and 358 signal pins in both, VDD with 45
                                      and VSS with 46 straps on M9, M1 to M8 blocked over the die
-SPEF against the netlist             every multi-pin net present (39 one-pin nets have no wire)
+SPEF against the netlist             every multi-pin net present (28 one-pin nets have no wire)
 SDC files                            both read back alone, with no path, variable or source
-clock-to-output, clk_core            499.9 ps at SS, 369.5 ps at TT, 295.3 ps at FF
-clock-to-output, tx_clk              178.9 ps at SS, 129.5 ps at TT, 101.8 ps at FF
-clock-to-output, hk_clk              214.4 ps at SS, 146.8 ps at TT, 108.4 ps at FF
+clock-to-output, clk_core            471.2 ps at SS, 339.9 ps at TT, 267.0 ps at FF
+clock-to-output, tx_clk              136.4 ps at SS, 101.4 ps at TT, 81.6 ps at FF
+clock-to-output, hk_clk              222.5 ps at SS, 150.3 ps at TT, 110.4 ps at FF
 lane reports                         all four present and passing
 ===================================  ============================================================
 
@@ -447,17 +467,13 @@ Runs
 =============  ==========================================================================
 run            what it is
 =============  ==========================================================================
-sign-off run   ``make signoff`` in a clean checkout of commit 4466b6b with an empty
-               build folder, which rebuilt release 1.0 and then built and signed off
-               release 1.1 (``runs/release_1_1.rst``)
-hand-off run   ``make handoff`` in that checkout on the final results of release 1.1
+sign-off run   ``signoff run signoff/kamet_ntl_1300.toml`` on the grade's build of
+               commit 82b8fd1 (``runs/grade_1300.rst``)
+hand-off run   ``make handoff`` on that build, at commit e833b27
 =============  ==========================================================================
 
-Both are the release run of release 1.1. The clock insertion and skew
-and the hk_clk clock-to-output at SS moved by up to 0.3 ps from release
-1.0, and every other figure above equals that of release 1.0's release
-run. The one-pin nets, the SDC line counts and the pin counts are those
-of release 1.0.
+The clock insertion and skew come from the project's own check on the
+same build. The pin counts are those of releases 1.0 and 1.1.
 
 What was not checked
 --------------------

@@ -444,10 +444,11 @@ core period  skew cover   9 symbol         G - 1 cycles          G
 769 ps       9.1 cycles   16.1 cycles      17 cycles, 13,073 ps  18
 ===========  ===========  ===============  ====================  ===
 
-No shorter gap ensures the marks. A gap of 16 cycles at 769 ps leaves
-each lane idle for only 15 cycles (11,535 ps, 8.4 symbol periods), so a
-restart pair after a pause of 8 or 9 idle symbols can be unmarked and
-refused. The RTL derives G from ``CORE_PERIOD_PS``.
+The RTL derives G from ``CORE_PERIOD_PS``. The rule is conservative by
+about one symbol period (see `Core clock period`_): a gap of 16 cycles
+at 769 ps leaves each lane idle for only 15 cycles (11,535 ps, 8.4
+symbol periods) and breaks the rule, yet it still restarts on marked
+symbols, since an unmarked pair needs a run of at most 7 idle symbols.
 
 The two capture units leave a flush up to about 2.6 symbol periods
 apart (two lane periods and one core period), so a word can be stored
@@ -661,6 +662,14 @@ UTP segment, do not depend on the period.
        on the core clock alone
      - 6.8 ns
      - 6.2 ns, the same 6 edges
+
+The rule for the gap keeps a margin of about one symbol period. A mark
+needs 8 idle symbols, so a restart pair can be unmarked only after a run
+of at most 7, whose stored symbols lie 8 symbol periods apart, and a gap
+completes inside such a run only where it lasts no longer than those 8
+periods. A gap of 16 cycles therefore still restarts on marked symbols
+at 769 ps, and first fails at a core period of about 686 ps. Release 2.0
+keeps the rule's margin with 18 cycles.
 
 Connect and disconnect
 ----------------------
