@@ -264,3 +264,12 @@ after it is stored, and the gap that the RTL derives from the period
 passes at 640 ps. At 769 ps the case passes on both releases, and the
 check's proof is the failure of the gap of 16 at 680 ps and below and of
 the short gaps at 769 ps.
+
+Release 2.0 at 847 ps
+---------------------
+
+Release 2.0's gap of 18 cycles lasts longer at a slower core clock, so
+the promised pause of 16 idle symbols was run on release 2.0 at 847 ps
+too (define 769, --period 0.847, commit 34c6a8c): seeds 1 to 7 pass,
+so release 2.0 keeps the promise at 1.18 GHz, as the integration notes
+say.
