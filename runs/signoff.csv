@@ -15,6 +15,22 @@ kamet_ntl,setup_slack_ns,0.014992
 kamet_ntl,synth_cells,51619
 kamet_ntl,timed_endpoints,69786
 kamet_ntl,wire_length_um,693658
+kamet_ntl_1300,bench_credit_return_cycles,7
+kamet_ntl_1300,bench_segment_cycles,32
+kamet_ntl_1300,bench_tx_lane_busy_pct,100
+kamet_ntl_1300,cell_area_um2,10383.4
+kamet_ntl_1300,core_area_um2,57567.9
+kamet_ntl_1300,die_area_um2,60207.7
+kamet_ntl_1300,excepted_endpoints,952
+kamet_ntl_1300,exceptions,8
+kamet_ntl_1300,hold_slack_ns,0.009131
+kamet_ntl_1300,max_delays_ns,0.769
+kamet_ntl_1300,period_ns,0.769
+kamet_ntl_1300,power_mw,261.744
+kamet_ntl_1300,setup_slack_ns,0.02807
+kamet_ntl_1300,synth_cells,51871
+kamet_ntl_1300,timed_endpoints,69798
+kamet_ntl_1300,wire_length_um,686310
 kamet_ntl_eco1,bench_credit_return_cycles,7
 kamet_ntl_eco1,bench_segment_cycles,32
 kamet_ntl_eco1,bench_tx_lane_busy_pct,100
