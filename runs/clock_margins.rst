@@ -97,20 +97,20 @@ was 54.5 ps. With the median of the first pass as a fixed target and a
 bound of 25 ps on the tree, 28 buffers went in and the skew was 55.2 ps,
 against 43.2 ps with the bound of 12 ps and no buffers.
 
-Routed ECO
-----------
+Routed repair stage
+-------------------
 
-The routed ECO read its list of repairs (``setup,hold``) as one word and
+The routed repair stage read its list of repairs (``setup,hold``) as one word and
 so never repaired setup. It does now, with margins of 10 ps for setup
 and 8 ps for hold.
 
-A second fault showed once the ECO changed the design. The flow's copy of
+A second fault showed once the routed repair changed the design. The flow's copy of
 the synthesized netlist keeps the netlist's time, so it stayed older than
 the constraints' wrapper, and every make call deleted the floorplan and
 placement and restarted the layout, while the routed stages still counted
-as up to date. ``make finish`` then ran the ECO on the old routed design,
+as up to date. ``make finish`` then ran the routed repair on the old routed design,
 and the flow's final stage rebuilt every stage and copied its own routed
-design over the ECO's result. Clean builds were not hurt, because there
+design over the routed repair's result. Clean builds were not hurt, because there
 each stage is built once in order. The copy is now touched, and a second
 ``make finish`` after a build runs no stage.
 
@@ -147,9 +147,10 @@ of the testbench is kept.
 The hook that delays each forwarded clock until its lane data sits in
 the middle of the window centres the data on estimated wires, in BUFx2
 steps of about 20 ps. Routing then moved lane 0's data to the late edge
-of the window, and the routed ECO now centres each lane again on the
+of the window, and the routed repair now centres each lane again on the
 extracted wires, with one more delay cell where the early slack exceeds
-the late one by more than a step:
+the late one by more than a step (lines of the stage as it then printed
+them):
 
 .. code-block:: text
 
@@ -174,7 +175,7 @@ The c331f0c figures are sign-off's and the project's checks from
 ``make signoff``. The a52aa11 figures come from a build at 8 threads from
 an empty build folder: the slacks from the sign-off command's timing
 checks (``--only slack,clocks,sdc,exceptions,constrained,electrical``),
-the rest from the project's checks. Without the ECO's centring, the same
+the rest from the project's checks. Without the routed repair's centring, the same
 build gave 51.8 and 46.8 ps of transmit skew and 3.7 ps of setup slack
 at the transmit pins in sign-off.
 

@@ -2,7 +2,7 @@ Clock trees and routing
 =======================
 
 These runs take the placement at 20 CPorts through the clock trees,
-repair at both corners, global and detailed routing, the routed ECO and
+repair at both corners, global and detailed routing, the routed repair stage and
 the final stage to GDS, with the flow as committed at each step and the
 RTL of the time. Each run took 2 to 3 minutes at 8 threads, from
 synthesis to GDS.
@@ -45,7 +45,7 @@ arrived under it, but it had already found two faults of the layout:
    fail macros: 1 of 3000 macro inputs differ from the synthesised netlist: u_rx_path.u_reassembly.u_bank_row.g_group[2].g_bank[0].g_present.u_sram.u_macro/clk
 
 The receive lane inputs have no minimum delay in scan shift, and the flow
-repaired hold with the functional constraints only. The ECO stage now
+repaired hold with the functional constraints only. The routed repair stage now
 runs a round in each sign-off mode. The SRAM clock pin had been hung on
 the nearest register leaf, which there was a clock gate's output. Only
 leaves reached through buffers and an even number of inverters now
@@ -75,10 +75,10 @@ Fixes in the third to fifth runs
 - Each SRAM clock pin hangs one level above its leaf, through a copy of
   the leaf buffer placed beside the pin. The slowest clock edge at the
   typical corner is now 28.9 ps, at an SRAM pin.
-- The ECO padded only the receive bits that missed hold in scan shift, so
+- The routed repair padded only the receive bits that missed hold in scan shift, so
   lane 0 spread by 61.9 ps against the limit of 60 ps of the project's
   own check. One BUFx2 now sits in front of every receive capture flop,
-  the ECO finds nothing to repair, and both lanes spread by 45 ps.
+  the routed repair finds nothing to repair, and both lanes spread by 45 ps.
 - With the platform's 25% track reserve on every layer, 27 gcell edges of
   the middle band ended one track over. M4 and M6, which carry the
   east-west wiring, now keep 15% and 10%. The first global route ends

@@ -23,7 +23,7 @@ placement (3_place)                 371acbc7101d  371acbc7101d
 clock trees (4_1_cts)               34f2f7022fd9  34f2f7022fd9
 global route (5_1_grt)              1dbca3712161  1dbca3712161
 detailed route (5_2_route)          a253ca90c00f  a253ca90c00f
-routed ECO (5_4_eco)                94d41fd5ae54  94d41fd5ae54
+routed repair (5_4_eco)             94d41fd5ae54  94d41fd5ae54
 final database (6_final.odb)        94d41fd5ae54  94d41fd5ae54
 final DEF                           dc6c13738ae6  dc6c13738ae6
 ==================================  ============  ============
@@ -58,7 +58,7 @@ both are now pinned:
 - The thread count was ``THREADS ?= 8``, which an environment variable
   named THREADS could override. It is now set in the Makefile, so only
   make's command line can change it (for a trial run).
-- The routed ECO ran in the layout tool at its own default thread count,
+- The routed repair stage ran in the layout tool at its own default thread count,
   which follows the machine. It now runs at the flow's count.
 
 The hand-off views are written at the layout tool's default thread count.
