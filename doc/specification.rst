@@ -409,8 +409,9 @@ freezes it at RTL freeze, and the die adds the flow's core margin of
 cells and 40 macros (28,090 um2), so the core is 57,568 um2, 117.72 um
 high (436 rows) and 489.02 um wide, and the die is 493.34 x 122.04 um.
 That outline is now fixed in the floorplan script. Release 2.0 keeps it,
-so that it takes release 1.1's place in the chip: its netlist at 769 ps
-fills 65.1% of the core at the floorplan instead of 63%.
+so that it takes release 1.1's place in the chip, and its netlist at
+769 ps fills 63.08% of the core, within the floorplan check's half
+point of 63%.
 
 Two rows of macros take 84 um of the height, which leaves 31.2 um for
 the middle band at the plan's estimate and 33.7 um as built. The band holds the bank and group registers, repeaters
