@@ -378,6 +378,29 @@ design stays as it was.
        QUEUES while a segment is open, so the corrected text rests on
        reading the RTL.
 
+Review of release 1.1
+---------------------
+
+A reading of release 1.1 (commit 4466b6b) found C4 above still open in
+every release, and one more fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 12 44
+
+   * - no.
+     - finding
+     - status
+     - run or test
+   * - C5
+     - The README's table of entry points said that ``make finish`` runs
+       "the ECO stage". That is the flow's routed repair stage, while
+       ECO now names ECO 1 of release 1.1.
+     - fixed
+     - The stage is ``make repair`` (``flow/repair.tcl``, results
+       ``5_4_repair``), and the README, tool notes, review and run
+       records call it the routed repair stage.
+
 Review of the 1.30 GHz grade plan
 ---------------------------------
 
