@@ -467,13 +467,17 @@ Runs
 =============  ==========================================================================
 run            what it is
 =============  ==========================================================================
-sign-off run   ``signoff run signoff/kamet_ntl_1300.toml`` on the grade's build of
-               commit 82b8fd1 (``runs/grade_1300.rst``)
-hand-off run   ``make handoff`` on that build, at commit e833b27
+sign-off run   ``make signoff-2.0`` in a clean checkout of commit ab87567 with an
+               empty build folder, after ``make signoff`` of releases 1.0 and 1.1
+               (``runs/release_2_0.rst``)
+hand-off run   ``make handoff`` in that checkout on the final results of release 2.0
 =============  ==========================================================================
 
-The clock insertion and skew come from the project's own check on the
-same build. The pin counts are those of releases 1.0 and 1.1.
+Both are the release run of release 2.0. Its final DEF equals that of
+the grade's sign-off build at 82b8fd1, and every figure above is the
+same in both. The clock insertion and skew come from the project's own
+check in the sign-off run. The pin counts are those of releases 1.0 and
+1.1.
 
 What was not checked
 --------------------

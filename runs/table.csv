@@ -40,3 +40,4 @@ grade_attempt1_02568e6,grade_1300.rst,route,20,13.7,0.0,14.7,15,0,,
 grade_attempt2_band_region,grade_1300.rst,global route,20,,,,10,,,
 grade_attempt3_82b8fd1,grade_1300.rst,route,20,26.5,0.0,12.8,0,0,,
 signoff_grade_82b8fd1,grade_1300.rst,signoff,20,28.1,0.0,9.1,0,0,10383.4,62955
+release_2_0_ab87567,release_2_0.rst,signoff,20,28.1,0.0,9.1,0,0,10383.4,62955
