@@ -43,10 +43,11 @@ step eco make eco1-ci
 
 # Check release 2.0's sources and benches at its core period, run its flow
 # through detailed routing with its checks, and prove its routed netlist
-# equal to its RTL
+# equal to its RTL. The checks' bad inputs ran on release 1.0's layout
+# above, with the same scripts, so they are not repeated here.
 step grade-bench bash -c "make --no-print-directory GRADE=1180 eco1-source && make --no-print-directory grade-source && \
   signoff run signoff/kamet_ntl_1300.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-bench"
-step grade-flow make GRADE=1300 ci-flow
+step grade-flow make GRADE=1300 place-check route-check
 step grade-equivalence make GRADE=1300 equivalence
 
 echo "ci: failed steps: ${failures[*]:-none}"
