@@ -15,7 +15,9 @@ of its own, with ``build/`` a link to an empty folder, so that every
 result was rebuilt from committed files. The thread count was the
 Makefile's pinned 8. Four commands ran one after the other on
 2026-12-23 (UTC). A CI rehearsal ran in another clone at the same time,
-so the times are longer than on an idle machine.
+so the times are longer than on an idle machine. That rehearsal ended
+"8 passed, 0 failed" in 38.5 minutes. A later one at 2cadc07, with the
+grade's flow step trimmed and the machine idle, took 22.6 minutes.
 
 ========================================================  ========  ========  ==============================
 command                                                   started   minutes   verdict
