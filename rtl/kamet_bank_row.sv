@@ -5,10 +5,13 @@ module kamet_bank_row #(
   parameter bit U_READS   = 1'b1,
   parameter bit U_WRITES  = 1'b1,
   parameter bit L_READS   = 1'b1,
-  parameter bit L_WRITES  = 1'b1
+  parameter bit L_WRITES  = 1'b1,
+  // 1 gives each SRAM a clock gate, enabled with its chip enable
+  parameter bit CLOCK_GATES = 1'b0
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // UTP side
   input  logic        u_valid,
@@ -30,6 +33,10 @@ module kamet_bank_row #(
 );
 
   localparam int READ_LATENCY = 6;
+
+  // The scan enable opens the SRAM clock gates and has no other use here
+  logic unused_scan_en;
+  assign unused_scan_en = scan_en;
   localparam int NUM_GROUPS   = (NUM_BANKS + 3) / 4;
   localparam int GROUP_BITS   = (NUM_GROUPS > 1) ? $clog2(NUM_GROUPS) : 1;
 
@@ -246,8 +253,23 @@ module kamet_bank_row #(
         assign sram_address    = enable[0][bank] ? address[0] : address[1];
         assign sram_write_data = enable[0][bank] ? data[0]    : data[1];
 
+        // With its chip enable low the SRAM does nothing on a clock edge,
+        // so a gate with that enable changes no cycle. Scan shift opens it.
+        logic sram_clk;
+
+        if (CLOCK_GATES) begin : g_clock_gate
+          kamet_clock_gate u_clock_gate (
+            .clk         (clk),
+            .enable      (sram_enable),
+            .test_enable (scan_en),
+            .gated_clk   (sram_clk)
+          );
+        end else begin : g_free_clock
+          assign sram_clk = clk;
+        end
+
         kamet_sram_256x64 u_sram (
-          .clk        (clk),
+          .clk        (sram_clk),
           .enable     (sram_enable),
           .write      (sram_write),
           .address    (sram_address),

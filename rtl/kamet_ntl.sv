@@ -6,9 +6,16 @@
 `define KAMET_CORE_PERIOD_PS 847
 `endif
 
+// SRAM clock gates: 1 gives each SRAM a clock gate enabled with its chip
+// enable (release 2.1). Releases 1.0, 1.1 and 2.0 build without them.
+`ifndef KAMET_SRAM_CLOCK_GATES
+`define KAMET_SRAM_CLOCK_GATES 0
+`endif
+
 module kamet_ntl #(
   parameter int NUM_CPORTS     = 20,
-  parameter int CORE_PERIOD_PS = `KAMET_CORE_PERIOD_PS
+  parameter int CORE_PERIOD_PS = `KAMET_CORE_PERIOD_PS,
+  parameter bit SRAM_CLOCK_GATES = `KAMET_SRAM_CLOCK_GATES
 ) (
   // Clocks and resets
   input  logic                  clk_core,
@@ -303,7 +310,8 @@ module kamet_ntl #(
   logic [5:0] return_drop_cost;
 
   kamet_tx_path #(
-    .NUM_CPORTS (NUM_CPORTS)
+    .NUM_CPORTS       (NUM_CPORTS),
+    .SRAM_CLOCK_GATES (SRAM_CLOCK_GATES)
   ) u_tx_path (
     .clk                      (clk_core),
     .reset                    (reset_core),
@@ -351,8 +359,9 @@ module kamet_ntl #(
 
   // Receive path
   kamet_rx_path #(
-    .NUM_CPORTS     (NUM_CPORTS),
-    .CORE_PERIOD_PS (CORE_PERIOD_PS)
+    .NUM_CPORTS       (NUM_CPORTS),
+    .CORE_PERIOD_PS   (CORE_PERIOD_PS),
+    .SRAM_CLOCK_GATES (SRAM_CLOCK_GATES)
   ) u_rx_path (
     .clk                      (clk_core),
     .reset                    (reset_core),

@@ -1,7 +1,8 @@
 // Reassembly buffers
 
 module kamet_reassembly #(
-  parameter int NUM_CPORTS = 20
+  parameter int NUM_CPORTS       = 20,
+  parameter bit SRAM_CLOCK_GATES = 1'b0
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -92,12 +93,14 @@ module kamet_reassembly #(
   logic        lane_read_valid_unused;
 
   kamet_bank_row #(
-    .NUM_BANKS (NUM_CPORTS),
-    .U_WRITES  (1'b0),
-    .L_READS   (1'b0)
+    .NUM_BANKS   (NUM_CPORTS),
+    .U_WRITES    (1'b0),
+    .L_READS     (1'b0),
+    .CLOCK_GATES (SRAM_CLOCK_GATES)
   ) u_bank_row (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .u_valid      (egress_read_valid),
     .u_bank       (egress_read_cport),
     .u_write      (1'b0),

@@ -1,8 +1,9 @@
 // Receive path
 
 module kamet_rx_path #(
-  parameter int NUM_CPORTS     = 20,
-  parameter int CORE_PERIOD_PS = 847
+  parameter int NUM_CPORTS       = 20,
+  parameter int CORE_PERIOD_PS   = 847,
+  parameter bit SRAM_CLOCK_GATES = 1'b0
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -141,7 +142,8 @@ module kamet_rx_path #(
   logic        write_above_mark;
 
   kamet_reassembly #(
-    .NUM_CPORTS (NUM_CPORTS)
+    .NUM_CPORTS       (NUM_CPORTS),
+    .SRAM_CLOCK_GATES (SRAM_CLOCK_GATES)
   ) u_reassembly (
     .clk                 (clk),
     .reset               (reset),

@@ -1,7 +1,8 @@
 // Transmit path
 
 module kamet_tx_path #(
-  parameter int NUM_CPORTS = 20
+  parameter int NUM_CPORTS       = 20,
+  parameter bit SRAM_CLOCK_GATES = 1'b0
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -71,12 +72,14 @@ module kamet_tx_path #(
   logic [63:0] unused_read_data;
 
   kamet_bank_row #(
-    .NUM_BANKS (NUM_CPORTS),
-    .U_READS   (1'b0),
-    .L_WRITES  (1'b0)
+    .NUM_BANKS   (NUM_CPORTS),
+    .U_READS     (1'b0),
+    .L_WRITES    (1'b0),
+    .CLOCK_GATES (SRAM_CLOCK_GATES)
   ) u_bank_row (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .u_valid      (write_valid),
     .u_bank       (write_cport),
     .u_write      (1'b1),
