@@ -3,6 +3,7 @@
   "files": [
     "rtl/kamet_sram_256x64.sv",
     "rtl/kamet_clock_gate.sv",
+    "rtl/kamet_sram_clock_gate.sv",
     "rtl/kamet_sync.sv",
     "rtl/kamet_reset_sync.sv",
     "rtl/kamet_clock_forward.sv",

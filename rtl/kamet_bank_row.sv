@@ -258,7 +258,7 @@ module kamet_bank_row #(
         logic sram_clk;
 
         if (CLOCK_GATES) begin : g_clock_gate
-          kamet_clock_gate u_clock_gate (
+          kamet_sram_clock_gate u_clock_gate (
             .clk         (clk),
             .enable      (sram_enable),
             .test_enable (scan_en),
