@@ -23,6 +23,21 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 endmodule
 
+module ICGx2_ASAP7_75t_SL (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic enable_latch;
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latch;
+endmodule
+
 module BUFx4_ASAP7_75t_R (
   output logic Y,
   input  logic A
