@@ -29,10 +29,12 @@ SOURCE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(op
 RTL_FILES ?= $(SOURCE_RTL_FILES)
 
 # Release 2.0 builds the release 1.1 sources, as the ECO 1 copy lays them
-# out, with the grade's core period defined for the lane restart gap
+# out, with the grade's core period defined for the lane restart gap.
+# Release 2.1 (GRADE=1300_lp) builds them at that period with a clock gate
+# for each SRAM.
 ifneq ($(GRADE),1180)
 RTL_FILES := $(addprefix build/eco1/source/,$(SOURCE_RTL_FILES))
-GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)
+GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)$(if $(filter %_lp,$(GRADE)), KAMET_SRAM_CLOCK_GATES=1)
 endif
 
 FLOW_SDC  ?= $(CURDIR)/constraints/kamet_ntl_flow.sdc
@@ -313,3 +315,6 @@ include flow/eco1.mk
 
 # Release 2.0, the 1.30 GHz grade
 include flow/grade.mk
+
+# Release 2.1, the power recovery of release 2.0
+include flow/lp.mk

@@ -83,7 +83,11 @@ export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
 
-# Settings of the 1.30 GHz grade, which the constraints read as KAMET_GRADE
-ifeq ($(KAMET_GRADE),1300)
+# Settings of the 1.30 GHz grade, which the constraints read as KAMET_GRADE,
+# and of its power recovery (release 2.1)
+ifneq ($(filter 1300 1300_lp,$(KAMET_GRADE)),)
 include $(FLOW_DIR)/config_1300.mk
+endif
+ifeq ($(KAMET_GRADE),1300_lp)
+include $(FLOW_DIR)/config_1300_lp.mk
 endif

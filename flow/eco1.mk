@@ -124,7 +124,7 @@ eco1-signoff: eco1-build
 	exit $$status
 
 # Hand-off views of release 1.1 from the ECO's database, and of release
-# 1.0, each in a folder of its own (make handoff gives release 2.0's)
+# 1.0, each in a folder of its own (make handoff gives release 2.1's)
 .PHONY: handoff-1.1 handoff-1.0
 handoff-1.1: $(ECO1_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-views RESULTS=$(ECO1_RESULTS) HANDOFF=$(CURDIR)/build/handoff_1_1

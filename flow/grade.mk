@@ -4,9 +4,11 @@
 # The grade builds the release 1.1 copy that the ECO 1 rules lay out under
 # build/eco1/source. Its design description names that copy, the grade's
 # core period and the define that gives it to the RTL.
+# Release 2.1's grade (flow/lp.mk) builds the same copy with the SRAM clock
+# gates defined as well.
 GRADE_2_0    := 1300
 GRADE_2_0_DIR = $(CURDIR)/build/grade$(GRADE_2_0)
-GRADE_DESIGN := $(GRADE_2_0_DIR)/design.json
+GRADE_DESIGN := $(CURDIR)/build/grade$(if $(filter-out 1180,$(GRADE)),$(GRADE),$(GRADE_2_0))/design.json
 
 ifneq ($(GRADE),1180)
 $(RTL_FILES): $(ECO1_STAMP) ;
@@ -14,15 +16,17 @@ $(NETLIST): $(ECO1_STAMP)
 place-check: $(GRADE_DESIGN)
 endif
 
-$(GRADE_DESIGN): $(ECO1_DESIGN) constraints/kamet_ntl_grade.sdc
+$(CURDIR)/build/grade%/design.json: $(ECO1_DESIGN) constraints/kamet_ntl_grade.sdc
 	mkdir -p $(dir $@)
-	period=$$(sed -n 's/^ *$(GRADE_2_0) {core_period \([0-9.]*\) .*/\1/p' constraints/kamet_ntl_grade.sdc); \
+	period=$$(sed -n 's/^ *$* {core_period \([0-9.]*\) .*/\1/p' constraints/kamet_ntl_grade.sdc); \
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); period = float(sys.argv[3]); \
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; \
 	  core["period_ns"] = core["target_ns"] = round(period / 1000, 4); \
 	  d["defines"] = {"KAMET_CORE_PERIOD_PS": str(int(period))}; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $$period
+	  d["defines"].update({"KAMET_SRAM_CLOCK_GATES": "1"} if sys.argv[4].endswith("_lp") else {}); \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $$period $*
 
+# The design description of the grade given, or of release 2.0's
 .PHONY: grade-source
 grade-source: $(GRADE_DESIGN)
 
@@ -53,6 +57,6 @@ signoff-2.0: release-1.1-def
 	exit $$status
 
 # Hand-off views of release 2.0 from the grade's final results
-.PHONY: handoff
-handoff:
-	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) handoff-views HANDOFF=$(CURDIR)/build/handoff
+.PHONY: handoff-2.0
+handoff-2.0:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_0) handoff-views HANDOFF=$(CURDIR)/build/handoff_2_0

@@ -12,13 +12,28 @@ set span [expr {round($::env(SRAM_STACK_FREE_UM) * $dbu)}]
 
 # Find the read data side of each SRAM
 # The read data pins lie along the master's bottom edge, which R180 (S)
-# and MX (FS) turn to the top.
+# and MX (FS) turn to the top. With SRAM_STACK_FREE_NEAR_UM set, only the
+# SRAMs whose nearer side lies within that distance of the die's middle
+# lose their stacks, since the read path to the centre crosses the SRAMs
+# beside it; the others keep them all.
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set near ""
+if {[info exists ::env(SRAM_STACK_FREE_NEAR_UM)] && $::env(SRAM_STACK_FREE_NEAR_UM) ne ""} {
+    set near [expr {round($::env(SRAM_STACK_FREE_NEAR_UM) * $dbu)}]
+}
 set free {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
         continue
     }
     set box [$inst getBBox]
+    if {$near ne ""} {
+        set gap [expr {max([$box xMin] - $middle, $middle - [$box xMax], 0)}]
+        if {$gap > $near} {
+            continue
+        }
+    }
     if {[$inst getOrient] in {R180 MX}} {
         lappend free [list [$box xMin] [expr {[$box yMax] - $span}] [$box xMax] [$box yMax]]
     } else {
