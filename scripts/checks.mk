@@ -187,3 +187,34 @@ path-classes: $(RESULTS)/$(CLASS_STAGE).odb
 	CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_ODB=$< CHECK_SDC=$(CURDIR)/constraints/kamet_ntl_func.sdc \
 	  CHECK_RC=$(CURDIR)/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(if $(wildcard $(RESULTS)/$(CLASS_STAGE).spef),CHECK_SPEF=$(RESULTS)/$(CLASS_STAGE).spef) \
 	  $(PNR_RUN) scripts/path_classes.tcl 2>&1 | grep -v 'STA-1122' | tee $(CHECKS)/path_classes_$(CLASS_STAGE).log
+
+# Figures of the SRAM clock stage on the final layout, at the slow and the
+# fast corner, each in a session of its own
+.PHONY: sram-gate-stage
+sram-gate-stage: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/$(FINAL_STAGE).spef
+	mkdir -p $(CHECKS)
+	$(MEASURE_ENV) CHECK_CORNER=SS $(PNR_RUN) scripts/sram_gate_stage.tcl 2>&1 | tee $(CHECKS)/sram_gate_stage_SS.log
+	$(MEASURE_ENV) CHECK_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" CHECK_CORNER=FF $(PNR_RUN) scripts/sram_gate_stage.tcl 2>&1 | tee $(CHECKS)/sram_gate_stage_FF.log
+	grep -h "^FIGURE" $(CHECKS)/sram_gate_stage_SS.log $(CHECKS)/sram_gate_stage_FF.log
+
+# Power by part from a sign-off run's per-instance power report, which must
+# add up to the run's power figure. The IR allowance is the grade's power
+# per SRAM for IR (2.21 mW at 769 ps).
+POWER_RUN ?= build/signoff/grade$(GRADE)
+POWER_ALLOWANCE_MW ?= 2.21
+.PHONY: power-parts power-parts-bad
+power-parts:
+	mkdir -p $(CHECKS)
+	total=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(POWER_RUN)/report.json); \
+	python3 scripts/power_parts.py $(POWER_RUN) --allowance-mw $(POWER_ALLOWANCE_MW) --total-mw $$total | tee $(CHECKS)/power_parts.txt
+
+# The script must fail on parts that miss the sign-off figure and on a line
+# that it cannot parse
+power-parts-bad:
+	mkdir -p $(CHECKS)
+	python3 scripts/power_parts.py tests/cases/power_run --allowance-mw 2.21 --total-mw 5.88
+	! python3 scripts/power_parts.py tests/cases/power_run --allowance-mw 2.21 --total-mw 6.5 > $(CHECKS)/power_parts_bad.log 2>&1
+	grep -F "FAIL the parts add up to 5.88 mW" $(CHECKS)/power_parts_bad.log
+	! python3 scripts/power_parts.py tests/cases/power_run_bad --allowance-mw 2.21 > $(CHECKS)/power_parts_bad.log 2>&1
+	grep -F "cannot parse" $(CHECKS)/power_parts_bad.log
+	@echo "power-parts-bad: the script failed on the wrong total and the unparsed line, as it must"

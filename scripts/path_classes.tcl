@@ -24,6 +24,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
 # The first pattern that matches wins, so the narrow classes come first.
 set classes {
     crossing      {}
+    sram_clock_gate {g_clock_gate\.u_clock_gate\.u_cell/ENA$}
     utp_port      {^utp_}
     sram_read     {u_bank_row\.(g_port\[[0-9]+\]\.g_read|port_read|group_data|g_group\[[0-9]+\]\.(bank_data|g_port\[[0-9]+\]\.g_read))|u_macro/}
     reassembly    {^u_rx_path\.u_(reassembly|write_buffer)}
