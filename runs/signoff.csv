@@ -31,6 +31,22 @@ kamet_ntl_1300,setup_slack_ns,0.02807
 kamet_ntl_1300,synth_cells,51871
 kamet_ntl_1300,timed_endpoints,69798
 kamet_ntl_1300,wire_length_um,686310
+kamet_ntl_1300_lp,bench_credit_return_cycles,7
+kamet_ntl_1300_lp,bench_segment_cycles,32
+kamet_ntl_1300_lp,bench_tx_lane_busy_pct,100
+kamet_ntl_1300_lp,cell_area_um2,10426.7
+kamet_ntl_1300_lp,core_area_um2,57567.9
+kamet_ntl_1300_lp,die_area_um2,60207.7
+kamet_ntl_1300_lp,excepted_endpoints,952
+kamet_ntl_1300_lp,exceptions,8
+kamet_ntl_1300_lp,hold_slack_ns,0.008949
+kamet_ntl_1300_lp,max_delays_ns,0.769
+kamet_ntl_1300_lp,period_ns,0.769
+kamet_ntl_1300_lp,power_mw,122.294
+kamet_ntl_1300_lp,setup_slack_ns,0.024746
+kamet_ntl_1300_lp,synth_cells,51826
+kamet_ntl_1300_lp,timed_endpoints,69878
+kamet_ntl_1300_lp,wire_length_um,709538
 kamet_ntl_eco1,bench_credit_return_cycles,7
 kamet_ntl_eco1,bench_segment_cycles,32
 kamet_ntl_eco1,bench_tx_lane_busy_pct,100

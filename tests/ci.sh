@@ -41,14 +41,20 @@ step eco-bench bash -c "make --no-print-directory eco1-source && \
   signoff run signoff/kamet_ntl_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-bench"
 step eco make eco1-ci
 
-# Check release 2.0's sources and benches at its core period, run its flow
-# through detailed routing with its checks, and prove its routed netlist
-# equal to its RTL. The checks' bad inputs ran on release 1.0's layout
-# above, with the same scripts, so they are not repeated here.
+# Check release 2.0's sources and benches at its core period. Its flow is
+# release 2.1's without the SRAM clock gates and with all SRAM stacks off,
+# so for time only release 2.1's flow runs here (the README says so).
 step grade-bench bash -c "make --no-print-directory GRADE=1180 eco1-source && make --no-print-directory grade-source && \
   signoff run signoff/kamet_ntl_1300.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-bench"
-step grade-flow make GRADE=1300 place-check route-check
-step grade-equivalence make GRADE=1300 equivalence
+
+# Check release 2.1's sources and benches with its SRAM clock gates, run its
+# flow through detailed routing with its checks, and prove its routed
+# netlist equal to its RTL. The checks' bad inputs ran on release 1.0's
+# layout above, with the same scripts, so they are not repeated here.
+step lp-bench bash -c "make --no-print-directory GRADE=1180 eco1-source && make --no-print-directory GRADE=1300_lp grade-source && \
+  signoff run signoff/kamet_ntl_1300_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-bench"
+step lp-flow make GRADE=1300_lp place-check route-check
+step lp-equivalence make GRADE=1300_lp equivalence
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
