@@ -423,8 +423,14 @@ the last column gives the run that covers it.
        refused. The gap is now derived from the core period, 18 cycles
        at 769 ps (17 x 769 ps = 13,073 ps, 9.5 symbol periods).
      - high
-     - fixed: release 2.0 derives the gap, 18 cycles at 769 ps. The
-       failing case itself does not occur. The case run
+     - fixed: release 2.0 derives the gap, 18 cycles at 769 ps.
+       Closed as overstated: the failing case itself does not occur,
+       because the restart pair stays marked after any idle run of more
+       than 8 symbol periods, so release 1.1's gap of 16 holds at 769 ps.
+       The two runs that the finding asked for, a failure of release 1.1
+       at 769 ps and a model run with 16 cycles that shows the fault,
+       rested on that premise and are closed without being made. The
+       check's proof is the short-gap runs and the runs below 700 ps. The case run
        ``restart_pause`` of the grade's bench, with peer pauses of 7, 8,
        9 and 16 idle symbols at skews of 0 and 4, passes on release 2.0
        and also on release 1.1's RTL at 769 ps, and release 1.1's gap of
@@ -463,3 +469,60 @@ the last column gives the run that covers it.
      - fixed: the grade's sign-off ``ir`` check counts 2.21 mW for each
        SRAM and passes with 2.54% on VDD and 2.06% on VSS
        (``runs/grade_1300.rst``)
+
+Review of the power recovery plan
+---------------------------------
+
+A reading of the plan for release 2.1, release 2.0 with one clock gate
+for each SRAM (architecture, Release 2.1: power recovery of release
+2.0), found the power arithmetic right and the three faults below. Each
+was fixed in the plan, and the last column gives the run that covers it
+(``runs/power_recovery.rst``, release 2.1's sign-off build).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - no.
+     - finding
+     - severity
+     - status
+   * - P1
+     - The gate wrapper's small gate cell driving an SRAM clock pin
+       (25 fF) gives about 180 ps of delay and a 330 to 385 ps edge at
+       SS, over the SRAM's 227 ps transition limit; SRAM insertion would
+       be about 440 ps against 380, and each SRAM input would lose about
+       65 ps of hold at FF. The clock tree hooks expect each SRAM clock
+       net to be a port, so the flow stops at the first gated SRAM.
+     - high
+     - fixed: each gate stands beside its SRAM in a wrapper of its own
+       with the kit's fast gate at twice the smallest drive, and drives
+       the pin through the strong SRAM clock buffer of releases 1.x and
+       2.0. The hooks set the gates aside before the tree, hang each on
+       the register tree through a feed buffer of its own at a tree
+       buffer, and balance the SRAM arrivals against the registers'
+       mean. At SS the SRAM clock pins see at most 24.0 ps of edge
+       (15.1 ps at FF), the SRAMs are clocked on average 1.1 ps before
+       the registers (231.2 to 252.0 ps against 230.7 to 256.8 ps),
+       clk_core insertion is 256.8 ps and skew 49.1 ps with the SRAM
+       pins counted, and FF hold at the SRAM inputs is 15.3 ps
+       (``make sram-gate-stage`` and ``make clock-insertion``; sign-off
+       electrical, clocks and slack pass)
+   * - P2
+     - The plan credited a threshold voltage lever with 5.8 mW of
+       leakage, but 5.16 mW of it is the SRAMs' own; the cells leak
+       about 0.7 mW.
+     - medium
+     - fixed: leakage is no lever. The per-instance power report of
+       release 2.0's sign-off run gives 5.16 mW of SRAM leakage and 0.67
+       mW of cell leakage (``make power-parts``)
+   * - P3
+     - The plan cited the SRAM read class as cover for the gate stage,
+       but that class ends at the SRAM read paths; the gate's enable path
+       ends at the gate's enable pin, and the risks are FF hold at the
+       SRAM inputs and slew at the SRAM clock pins.
+     - medium
+     - fixed: the gate enables are the class ``sram_clock_gate`` of
+       ``make path-classes``, worst at 124.0 ps on the routed
+       database with 0 failing endpoints, and the gate stage's figures
+       are those of P1
