@@ -9,19 +9,23 @@ that you integrate against is defined in the interface specification.
 This page covers what the chip must provide around the block, what it
 gets with the hand-off, and what was not checked.
 
-The hand-off is that of release 2.0, the 1.30 GHz grade of release 1.1,
-which ``make handoff`` writes from the grade's final database. Release
-2.0 is a new layout of release 1.1's function with clk_core at 769 ps.
-It keeps every port, pin, pin order, the outline and the supply straps
-of releases 1.0 and 1.1, so a chip floorplanned with either takes
-release 2.0 unchanged. The sign-off's ``frozen`` check shows it: it
-compares the ports, pins, pin order and outline of release 2.0 with
-release 1.1's final DEF and finds no change. The pin orders for both
-neighbours in the pin order document therefore hold for all three
-releases. Software tells release 1.0 apart by INFO bits 15:8 (0x01).
-Releases 1.1 and 2.0 both read 0x02, and the interface specification
-gives what differs under Revisions. ``make handoff-1.1`` and ``make
-handoff-1.0`` write the views of the earlier releases.
+The hand-off is that of release 2.1, the power recovery of release 2.0,
+which ``make handoff`` writes from its final database. Release 2.1 is a
+new layout of release 2.0's function at the same clk_core period of
+769 ps, with a clock gate for each SRAM that opens only in the cycles in
+which the SRAM is accessed. It keeps every port, pin, pin order, the
+outline and the supply straps of release 2.0, and so of releases 1.0 and
+1.1, and a chip floorplanned with any of them takes release 2.1
+unchanged. The sign-off's ``frozen`` check shows it: it compares the
+ports, pins, pin order and outline of release 2.1 with release 2.0's
+final DEF and finds no change, as release 2.0's did against release
+1.1's. The pin orders for both neighbours in the pin order document
+therefore hold for all four releases. Software tells release 1.0 apart
+by INFO bits 15:8 (0x01). Releases 1.1, 2.0 and 2.1 read 0x02, since
+their function at the ports is the same, and the interface
+specification gives what differs under Revisions. ``make handoff-2.0``,
+``make handoff-1.1`` and ``make handoff-1.0`` write the views of the
+earlier releases.
 
 Every measured figure on this page names the run that made it, the
 sign-off run or the hand-off run, which are described in section Runs.
@@ -42,8 +46,8 @@ hk_clk              10 ns        housekeeping clock                        west
 The clocks are asynchronous to one another, and you need no phase
 relation between them. In scan shift all clocks run at 10 ns.
 
-Release 2.0 may be used with clk_core from 769 ps (1.30 GHz) to 847 ps
-(1.18 GHz). It is closed at 769 ps, and a longer period only adds setup
+Releases 2.0 and 2.1 may be used with clk_core from 769 ps (1.30 GHz)
+to 847 ps (1.18 GHz). It is closed at 769 ps, and a longer period only adds setup
 slack, since hold does not depend on the period and every crossing is
 bounded within one core period. The merge's restart gap of 18 cycles
 keeps the interface specification's promise, a restart after a pause
@@ -59,12 +63,17 @@ insertion on every clock and 60 ps of skew on clk_core.
 ==========  =========  =======
 clock       insertion  skew
 ==========  =========  =======
-clk_core    286.7 ps   54.6 ps
-rx_fclk0    97.4 ps    61.3 ps
-rx_fclk1    103.0 ps   67.7 ps
-tx_clk      68.3 ps    7.0 ps
-hk_clk      61.9 ps    4.7 ps
+clk_core    256.8 ps   49.1 ps
+rx_fclk0    109.8 ps   71.6 ps
+rx_fclk1    113.1 ps   77.1 ps
+tx_clk      74.3 ps    6.9 ps
+hk_clk      62.6 ps    4.6 ps
 ==========  =========  =======
+
+The SRAM clock pins are counted in clk_core's figures. Each SRAM is
+clocked through its own gate and buffer beside it, and the SRAMs reach
+231.2 to 252.0 ps against 230.7 to 256.8 ps for the registers, at SS
+with OCV (``make sram-gate-stage`` on the sign-off run's database).
 
 The receive lane clocks reach their 18 capture flops about 45 ps from
 the pin, on a branch of their own, and the capture buffer's entries at
@@ -74,7 +83,7 @@ receive budget is the spread of each lane, given below.
 The Liberty views give each clock pin's earliest and latest insertion as
 a table over the input slew, so that the chip's clock tree can balance
 the block against its own sinks. The UTP budgets count from the mean
-clk_core arrival at the block's registers, 255.8 ps at SS (sign-off run),
+clk_core arrival at the block's registers, 230.8 ps at SS (sign-off run),
 not from the clk_core pin. Balance the chip's clk_core tree so that the
 engine's registers see the edge at that time, or take the difference
 out of the engine's share of the budgets.
@@ -179,8 +188,8 @@ transmit lane 0        data change against the rising   70 ps    31.3 ps, change
 transmit lane 1        the same against tx_fclk1        70 ps    29.2 ps, changes from -29.2 to 19.7 ps
 =====================  ===============================  =======  ======================================
 
-The forwarded clocks leave the block 140.5 to 160.3 ps (tx_fclk0) and
-140.0 to 159.7 ps (tx_fclk1) after the tx_clk edge, with OCV (hand-off
+The forwarded clocks leave the block 146.3 to 166.7 ps (tx_fclk0) and
+147.5 to 168.5 ps (tx_fclk1) after the tx_clk edge, with OCV (hand-off
 run).
 
 Power
@@ -212,14 +221,31 @@ Route the chip's signals around the block, and place no chip strap on M8
 over it. M9 carries only the supply pins. A chip strap on M9 that
 crosses the block must lie on a block strap of the same net.
 
-The block's static IR drop is 2.54% (16.0 mV) on VDD and 2.06% (12.9
+The block's static IR drop is 1.31% (8.25 mV) on VDD and 1.36% (8.57
 mV) on VSS at SS, with every SRAM active at 2.21 mW (sign-off run),
-against the specification's 3% on each rail. Release 2.0 joins each SRAM
-to the straps only over its write data and address pins, which keeps
-M6 free where the read path crosses the SRAMs. It was computed with each net held at the supply on all of
-its M9 straps, 45 for VDD and 46 for VSS, so your grid must reach every
-strap. The drop of the chip grid down to the straps adds to the block's
-own, so the chip's IR budget must leave the block its 3%.
+against the specification's 3% on each rail. Release 2.1 joins the 12
+SRAMs beside the centre, whose near side lies within 100 um of the die's
+middle, to the straps only over their write data and address pins,
+which keeps M6 free where the read path crosses them; the other 28 keep
+all their stacks. Release 2.0 left the stacks off all 40 and dropped
+2.54% (16.0 mV). The drop was computed with each net held at the supply
+on all of its M9 straps, 45 for VDD and 46 for VSS, so your grid must
+reach every strap. The drop of the chip grid down to the straps adds to
+the block's own, so the chip's IR budget must leave the block its 3%.
+
+For the chip's power budget, take the block's power at the workload
+without the IR allowance: 33.9 mW at 769 ps and SS (sign-off run, by
+part with ``make GRADE=1300_lp power-parts``). The sign-off figure,
+122.3 mW, adds 2.21 mW for each of the 40 SRAMs (88.4 mW) as if every
+SRAM were active in every cycle, which is the load for IR, not a power
+that the block draws at the workload. Release 2.0 drew 173.3 mW without
+the allowance and 261.7 mW with it, most of it in the SRAMs' clock pins
+in cycles without an access. Of release 2.1's 33.9 mW, the SRAMs draw
+7.7 mW (2.6 mW at their clock pins, 5.2 mW of leakage) and the cells
+26.2 mW. A workload that accesses the SRAMs more often draws more, up to
+about 14 mW at the SRAM clock pins with four SRAMs accessed in every
+cycle. The SRAMs' power comes from their typical-only view and is an
+estimate.
 
 Engine obligations
 ------------------
@@ -453,11 +479,11 @@ check                                result
 ===================================  ============================================================
 LEF against the final DEF            493.344 x 122.04 um and 358 signal pins in both, VDD with 45
                                      and VSS with 46 straps on M9, M1 to M8 blocked over the die
-SPEF against the netlist             every multi-pin net present (28 one-pin nets have no wire)
+SPEF against the netlist             every multi-pin net present (43 one-pin nets have no wire)
 SDC files                            both read back alone, with no path, variable or source
-clock-to-output, clk_core            471.2 ps at SS, 339.9 ps at TT, 267.0 ps at FF
-clock-to-output, tx_clk              136.4 ps at SS, 101.4 ps at TT, 81.6 ps at FF
-clock-to-output, hk_clk              222.5 ps at SS, 150.3 ps at TT, 110.4 ps at FF
+clock-to-output, clk_core            463.5 ps at SS, 339.9 ps at TT, 272.0 ps at FF
+clock-to-output, tx_clk              154.6 ps at SS, 112.0 ps at TT, 87.5 ps at FF
+clock-to-output, hk_clk              215.5 ps at SS, 146.0 ps at TT, 107.8 ps at FF
 lane reports                         all four present and passing
 ===================================  ============================================================
 
@@ -467,17 +493,17 @@ Runs
 =============  ==========================================================================
 run            what it is
 =============  ==========================================================================
-sign-off run   ``make signoff-2.0`` in a clean checkout of commit ab87567 with an
+sign-off run   ``make signoff-2.1`` in a clean checkout of commit 6221ef5 with an
                empty build folder, after ``make signoff`` of releases 1.0 and 1.1
-               (``runs/release_2_0.rst``)
-hand-off run   ``make handoff`` in that checkout on the final results of release 2.0
+               and ``make signoff-2.0`` (``runs/release_2_1.rst``)
+hand-off run   ``make handoff`` in that checkout on the final results of release 2.1
 =============  ==========================================================================
 
-Both are the release run of release 2.0. Its final DEF equals that of
-the grade's sign-off build at 82b8fd1, and every figure above is the
-same in both. The clock insertion and skew come from the project's own
-check in the sign-off run. The pin counts are those of releases 1.0 and
-1.1.
+Both are the release run of release 2.1. Its final DEF equals that of
+release 2.1's sign-off build (``runs/power_recovery.rst``), and every
+figure above is the same in both. The clock insertion and skew come
+from the project's own check in the sign-off run. The pin counts are
+those of releases 1.0 to 2.0.
 
 What was not checked
 --------------------

@@ -6,7 +6,8 @@ controller. It is placed in a strip between the UTP engine to the north
 and the data-link partition to the south, and it is built in ASAP7 as
 one flat level, ``kamet_ntl``, with a core clock of 1.18 GHz (847 ps).
 Release 2.0 is the same design in a 1.30 GHz grade (769 ps), as section
-Clocks says.
+Clocks says, and release 2.1 is release 2.0 with a clock gate for each
+SRAM (sections Clock tree and Power at the workload).
 
 On transmit, the block queues the engine's messages per CPort, cuts them
 into segments of up to 256 payload bytes, adds the network and transport
@@ -411,7 +412,7 @@ high (436 rows) and 489.02 um wide, and the die is 493.34 x 122.04 um.
 That outline is now fixed in the floorplan script. Release 2.0 keeps it,
 so that it takes release 1.1's place in the chip, and its netlist at
 769 ps fills 63.08% of the core, within the floorplan check's half
-point of 63%.
+point of 63%. Release 2.1 keeps it too, and its netlist fills 63.10%.
 
 Two rows of macros take 84 um of the height, which leaves 31.2 um for
 the middle band at the plan's estimate and 33.7 um as built. The band holds the bank and group registers, repeaters
@@ -591,6 +592,58 @@ M8 in the middle band and M9        387a727  8.2 mV    7.1 mV
 In the chip, the drop of the chip grid above the block adds to this. The
 3% is the share of the block and does not include the chip grid.
 
+Release 2.0 took the supply stacks off the 18.4 um of every SRAM that
+lies over its read data pins, so that the read path finds M6 tracks
+where it crosses the SRAMs, and dropped 2.54% (16.0 mV) on VDD. Release
+2.1 takes them off only the 12 SRAMs beside the centre, three on each
+side in each row, whose near side lies within 100 um of the die's
+middle: the read path of each group crosses the SRAMs between it and
+the centre. With only the nearest one or two SRAMs on each side freed,
+global routing ended 1 and 3 gcell edges over the reserve at the north
+row's top edge, x 197 um. Release 2.1 drops 1.31% (8.25 mV) on VDD and
+1.36% (8.57 mV) on VSS (its sign-off run, ``runs/power_recovery.rst``).
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's view puts 1.345 pJ on each edge of its clock pin, whatever
+its chip enable is, which is 3.50 mW per SRAM at 1.30 GHz, while at
+most four of the 40 SRAMs are accessed in one cycle (two ports in each
+bank row). Release 2.1 therefore gives each SRAM a clock gate, enabled
+by the OR of the two ports' bank enables, the signal that drives the
+SRAM's chip enable, with scan_en as its test enable so that scan shift
+clocks every SRAM. With its chip enable low the SRAM does nothing on an
+edge, so the gate changes no cycle at any port. The top-level parameter
+``SRAM_CLOCK_GATES`` (define ``KAMET_SRAM_CLOCK_GATES``) selects the
+gates; its default of 0 builds releases 1.0, 1.1 and 2.0 as they were,
+with byte-equal netlists. The gate's cell is the kit's fast clock gate
+at twice the smallest drive, in a wrapper of its own
+(``kamet_sram_clock_gate``).
+
+The sign-off figure at the workload adds 2.21 mW for each SRAM for IR
+(88.4 mW), whatever the SRAM does. The sign-off runs give by part
+(``make power-parts``):
+
+======================================  ============  ============
+part                                    release 2.1   release 2.0
+======================================  ============  ============
+IR allowance, 40 x 2.21 mW              88.4 mW       88.4 mW
+SRAM clock pins                         2.6 mW        139.9 mW
+SRAM leakage                            5.2 mW        5.2 mW
+clock tree, with the SRAM clock gates   7.7 mW        10.2 mW
+registers                               14.9 mW       14.9 mW
+logic, cell leakage, SRAM pin nets      3.5 mW        3.1 mW
+sign-off figure                         122.3 mW      261.7 mW
+without the IR allowance                33.9 mW       173.3 mW
+======================================  ============  ============
+
+The figure without the allowance is the block's power for the chip's
+budget. The specification's goal for release 2.1 is 150 mW with the
+allowance. Leakage is no lever: 5.16 mW of release 2.0's 5.83 mW is the
+SRAMs' own. Register groups with a load enable draw 3.4 mW in all (the
+queues' message ends 1.57 mW the largest), and no clock gate was added
+for them (``runs/power_recovery.rst``, Lever 2).
+
 Clock tree
 ----------
 
@@ -607,6 +660,23 @@ arrive up to 35 ps apart once routed. The bound costs about 35 ps of
 insertion. The SRAM clock pins are on the same register tree as their
 bank registers. Each hangs through a strong buffer beside its pin on the
 parent of a register leaf, because the pin loads as much as 40 flops.
+
+In release 2.1 each SRAM's clock gate stands beside its SRAM and drives
+the SRAM's strong buffer, so that the gate never drives the 25 fF pin
+itself. The gates are set aside while the tree is built, and each is then
+fed by a buffer of its own placed at a tree buffer, its tap, so that the
+wire to the gate loads no tree net: hung on the tree nets directly, the
+wires to the 40 gates slowed the registers below them by up to 30 ps.
+Feed buffer, gate and SRAM buffer take about 70 ps behind the tap. Each
+feed buffer then moves to the tap, within 100 um of its SRAM and up to
+five levels above a register leaf, whose arrival plus that delay comes
+nearest the registers' mean arrival. In release 2.1's sign-off run the
+SRAMs are clocked at 231.2 to 252.0 ps against 230.7 to 256.8 ps for the
+registers (SS with OCV), the SRAM clock pins see edges of 22.5 to 24.0
+ps at SS, hold at the SRAM inputs is 15.3 ps at FF, and clk_core
+inserts 256.8 ps with a skew of 49.1 ps (``make sram-gate-stage``,
+``make clock-insertion``). The gate enables form their own path class,
+124.0 ps of setup slack at SS.
 
 The 1.30 GHz grade keeps the insertion target of 380 ps and the skew
 target of 60 ps, so the 78 ps that the period loses come out of the
@@ -722,12 +792,16 @@ routing layers                       signals M1 to M7                sign-off ro
 segment_cycles                       34 cycles at most               workload run
 tx_lane_busy_pct                     95% at least                    workload run
 credit return, no contention         8 clk_core cycles at most       min_segments run
+power at the workload (release 2.1)  150 mW at most, with the IR     sign-off power
+                                     allowance
 ===================================  ==============================  ======================================
 
 The 1.30 GHz grade is held to the same targets with clk_core at 769 ps.
 Its UTP port budget of 340 ps is then 44.2% of the core period instead
 of 40.1%, and its sign-off also keeps release 1.1's ports, pins, pin
-order and outline.
+order and outline. Release 2.1 is held to the grade's targets and the
+power goal, and its sign-off keeps release 2.0's ports, pins, pin order
+and outline.
 
 Verification
 ------------
