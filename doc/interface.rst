@@ -836,7 +836,10 @@ INFO bits 15:8 tell releases 1.0 and 1.1 apart. Release 1.1 is release
 is a new layout of release 1.1's RTL for the 1.30 GHz grade, with the
 same ports, pins, pin order and outline. Its registers behave as in
 release 1.1, so it reads the same version, and software can't tell the
-two apart from INFO.
+two apart from INFO. Release 2.1 is release 2.0 with a clock gate for
+each SRAM, which opens only in the cycles in which the SRAM is accessed;
+nothing changes at the ports or in the registers, so it reads 0x02 as
+well.
 
 ========  ============  =================================================
 release   INFO 15:8     difference from the release before
@@ -847,6 +850,8 @@ release   INFO 15:8     difference from the release before
 2.0       0x02          the 1.30 GHz grade: clk_core at 769 ps, and the
                         merge's restart gap of 18 cycles, derived from
                         the core period (`Lane alignment`_)
+2.1       0x02          none at the ports: a clock gate for each SRAM
+                        (power recovery)
 ========  ============  =================================================
 
 Earlier issues of this document had the error below. The RTL of every
@@ -855,7 +860,7 @@ release behaves as the corrected text says.
 =======================  =============  ======================================
 erratum                  releases       correction
 =======================  =============  ======================================
-QUEUES bits 24:16        1.0, 1.1, 2.0  The words of an open segment are not
+QUEUES bits 24:16        1.0 to 2.1     The words of an open segment are not
                                         counted (`Registers`_). The table
                                         said that they were.
 =======================  =============  ======================================
