@@ -42,3 +42,4 @@ grade_attempt3_82b8fd1,grade_1300.rst,route,20,26.5,0.0,12.8,0,0,,
 signoff_grade_82b8fd1,grade_1300.rst,signoff,20,28.1,0.0,9.1,0,0,10383.4,62955
 release_2_0_ab87567,release_2_0.rst,signoff,20,28.1,0.0,9.1,0,0,10383.4,62955
 signoff_lp_6221ef5,power_recovery.rst,signoff,20,24.7,0.0,8.9,0,0,10426.7,62531
+release_2_1_6221ef5,release_2_1.rst,signoff,20,24.7,0.0,8.9,0,0,10426.7,62531
