@@ -202,8 +202,8 @@ abstract. The first centre is the centre line of the leftmost strap, and
 the span is the strap's extent along its length. The hand-off writes the
 same table from the layout database, and its read-back fails where this
 table differs. The table below comes from ``make handoff`` at commit
-387a727, and the hand-off runs at 2765554 and of release 1.0 read it
-back unchanged.
+387a727, and the hand-off runs at 2765554, of release 1.0 and of
+release 2.1 read it back unchanged.
 
 =====  ===  =========  =====  ======  ============  ======  ================  ========
 layer  net  direction  width  pitch   first centre  straps  span              abstract
@@ -400,9 +400,10 @@ Hand-off views
 --------------
 
 You build the views with ``make handoff``, which writes them into
-``build/handoff/`` from the final routed results of the layout flow and
-then reads each one back. The target never reruns the flow, so run
-``make finish`` first on a clean checkout. The make variables
+``build/handoff/`` from the final routed results of release 2.1's
+layout flow and then reads each one back. The target never reruns the
+flow, so run ``make signoff-2.1`` (or ``make GRADE=1300_lp finish``)
+first on a clean checkout. The make variables
 ``RESULTS`` and ``HANDOFF`` name other folders for the results and the
 views. ``make check-handoff-bad`` shows that the read-back fails on bad
 views. The README states whether the design is signed off.
