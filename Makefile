@@ -31,10 +31,11 @@ RTL_FILES ?= $(SOURCE_RTL_FILES)
 # Release 2.0 builds the release 1.1 sources, as the ECO 1 copy lays them
 # out, with the grade's core period defined for the lane restart gap.
 # Release 2.1 (GRADE=1300_lp) builds them at that period with a clock gate
-# for each SRAM.
+# for each SRAM, and release 2.2 (GRADE=1300_spare) the same with spare
+# cells in the layout.
 ifneq ($(GRADE),1180)
 RTL_FILES := $(addprefix build/eco1/source/,$(SOURCE_RTL_FILES))
-GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)$(if $(filter %_lp,$(GRADE)), KAMET_SRAM_CLOCK_GATES=1)
+GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)$(if $(filter %_lp %_spare,$(GRADE)), KAMET_SRAM_CLOCK_GATES=1)
 endif
 
 FLOW_SDC  ?= $(CURDIR)/constraints/kamet_ntl_flow.sdc

@@ -7,7 +7,8 @@
 # period, 340 of 769 ps. The layout's own constraints give scan_en the
 # share named flow_scan_en_share (see the layout constraints). Release 2.1
 # (1300_lp) is the 1.30 GHz grade with a clock gate for each SRAM, and
-# keeps the grade's figures.
+# release 2.2 (1300_spare) that with spare cells; both keep the grade's
+# figures.
 set kamet_grade 1180
 if {[info exists ::env(KAMET_GRADE)]} {
     set kamet_grade $::env(KAMET_GRADE)
@@ -19,6 +20,7 @@ set kamet_grades {
     1180 {core_period 847 crossing_bound 847 scan_share 0.4 flow_scan_en_share 0.4}
     1300 {core_period 769 crossing_bound 769 scan_share 0.4422 flow_scan_en_share 0.0}
     1300_lp {core_period 769 crossing_bound 769 scan_share 0.4422 flow_scan_en_share 0.0}
+    1300_spare {core_period 769 crossing_bound 769 scan_share 0.4422 flow_scan_en_share 0.0}
 }
 if {![dict exists $kamet_grades $kamet_grade]} {
     error "kamet_ntl: no speed grade $kamet_grade"

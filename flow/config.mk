@@ -84,10 +84,13 @@ export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
 
 # Settings of the 1.30 GHz grade, which the constraints read as KAMET_GRADE,
-# and of its power recovery (release 2.1)
-ifneq ($(filter 1300 1300_lp,$(KAMET_GRADE)),)
+# of its power recovery (release 2.1) and of its spare cells (release 2.2)
+ifneq ($(filter 1300 1300_lp 1300_spare,$(KAMET_GRADE)),)
 include $(FLOW_DIR)/config_1300.mk
 endif
-ifeq ($(KAMET_GRADE),1300_lp)
+ifneq ($(filter 1300_lp 1300_spare,$(KAMET_GRADE)),)
 include $(FLOW_DIR)/config_1300_lp.mk
+endif
+ifeq ($(KAMET_GRADE),1300_spare)
+include $(FLOW_DIR)/config_1300_spare.mk
 endif

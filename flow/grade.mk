@@ -23,7 +23,7 @@ $(CURDIR)/build/grade%/design.json: $(ECO1_DESIGN) constraints/kamet_ntl_grade.s
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; \
 	  core["period_ns"] = core["target_ns"] = round(period / 1000, 4); \
 	  d["defines"] = {"KAMET_CORE_PERIOD_PS": str(int(period))}; \
-	  d["defines"].update({"KAMET_SRAM_CLOCK_GATES": "1"} if sys.argv[4].endswith("_lp") else {}); \
+	  d["defines"].update({"KAMET_SRAM_CLOCK_GATES": "1"} if sys.argv[4].endswith(("_lp", "_spare")) else {}); \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $$period $*
 
 # The design description of the grade given, or of release 2.0's

@@ -420,6 +420,20 @@ foreach {clock lane} {tx_fclk0 tx0 tx_fclk1 tx1} {
         $clock $added $setup $hold]
 }
 
+# Keep the spare flops from repair once the tree holds them. The tree
+# builder stops on a flop that is already kept, so the spare gates alone
+# are kept from the start.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+if {$spare_flops} {
+    puts "Clock tree: $spare_flops spare flops kept from repair"
+}
+
 # Repair setup at the slow corner and hold at both
 repair_timing_helper
 detailed_placement
