@@ -153,7 +153,7 @@ DRC, LVS                      pass                    pass
 The release 1.0 column is from the same run, which rebuilt release 1.0
 equal to its release run. Its coverage and mutant counts can't be taken,
 because a case run that fails stops both checks. The ECO's own timing
-after routing (laypnr's extraction, both corners loaded) gave a worst
+after routing (the router's extraction, both corners loaded) gave a worst
 setup slack of 11.2 ps and a worst hold slack of 9.6 ps, the same as the
 routed release 1.0 design before its final stage.
 

@@ -20,6 +20,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
     puts "classes: placement parasitics"
 }
 
+# Apply an edit for the check's bad input
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    puts "classes: applying $::env(CHECK_EDIT)"
+    source $::env(CHECK_EDIT)
+}
+
 # Name the class of a path by its start and end
 # The first pattern that matches wins, so the narrow classes come first.
 set classes {
@@ -58,23 +64,39 @@ proc path_class {start end start_clock end_clock} {
     return other
 }
 
+# Name a path's clock, or give an empty name where it has none
+proc clock_name {clock} {
+    if {$clock eq ""} {
+        return ""
+    }
+    return [get_full_name $clock]
+}
+
 # Take the worst path to every endpoint, and count those that fail
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 1e9]
 puts "classes: [llength $paths] endpoints timed"
+if {[llength $paths] == 0} {
+    puts "classes: FAIL no paths timed in $::env(CHECK_ODB)"
+    exit 1
+}
 set counts [dict create]
 set worst [dict create]
 set example [dict create]
+set unclassed {}
 foreach path $paths {
     set slack [get_property $path slack]
     set start_pin [get_property $path startpoint]
     set end_pin [get_property $path endpoint]
     set start [get_full_name $start_pin]
     set end [get_full_name $end_pin]
-    set start_clock ""
-    set end_clock ""
-    catch {set start_clock [get_property [get_property $path startpoint_clock] full_name]}
-    catch {set end_clock [get_property [get_property $path endpoint_clock] full_name]}
+    # The raw resets are inputs with a max delay and no clock, so their
+    # paths have no start clock and are classed by their names.
+    set start_clock [clock_name [get_property $path startpoint_clock]]
+    set end_clock [clock_name [get_property $path endpoint_clock]]
     set class [path_class $start $end $start_clock $end_clock]
+    if {$class eq "other"} {
+        lappend unclassed [list $slack "$start -> $end"]
+    }
     foreach bound {0 -25 -50} {
         if {$slack < $bound} {
             dict incr counts "$class $bound"
@@ -116,3 +138,13 @@ set total [tcl::mathop::+ {*}[dict values $vt_counts]]
 foreach {vt count} $vt_counts {
     puts [format "classes: %-4s %6d cells, %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
 }
+
+# Fail on every path that no pattern or unit classes
+if {[llength $unclassed] > 0} {
+    foreach path [lsort -real -index 0 $unclassed] {
+        puts [format "classes: no class for %s, slack %.1f ps" [lindex $path 1] [lindex $path 0]]
+    }
+    puts "classes: FAIL [llength $unclassed] of [llength $paths] endpoints in no class"
+    exit 1
+}
+puts "classes: PASS, every path in a class"
