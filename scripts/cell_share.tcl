@@ -10,12 +10,16 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
     source $::env(CHECK_EDIT)
 }
 
-# Count the cells that have a function, apart from taps, fill and decaps
+# Count the cells that have a function, apart from taps, fill and decaps,
+# and the spare cells among them
 set cells 0
 set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 set physical 0
+set spares 0
+set spare_slvt 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight]}]
@@ -33,8 +37,12 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cells
-    if {[string match *_ASAP7_75t_SL $name]} {
-        incr slvt
+    set low_vt [string match *_ASAP7_75t_SL $name]
+    incr slvt $low_vt
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        incr spare_slvt $low_vt
+        set spare_area [expr {$spare_area + $area}]
     }
 }
 if {$cells == 0} {
@@ -52,8 +60,19 @@ set um2 [expr {1.0 / $dbu / $dbu}]
 puts [format "cell_share: %s, %d cells and %d taps, %d SLVT" $stage $cells $physical $slvt]
 puts [format "cell_share: %s, cells %.1f um2, macros %.1f um2, core %.1f um2" $stage \
     [expr {$cell_area * $um2}] [expr {$macro_area * $um2}] [expr {$core_area * $um2}]]
+puts [format "cell_share: %s, %d of the cells are spares, %d SLVT, %.1f um2" $stage $spares $spare_slvt \
+    [expr {$spare_area * $um2}]]
+
+# Give each figure without the spares too. The limit applies to every
+# cell, spares included.
+set function_cells [expr {$cells - $spares}]
+set function_share [expr {$function_cells ? 100.0 * ($slvt - $spare_slvt) / $function_cells : 0.0}]
+set function_utilization [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
 puts [format "FIGURE slvt_share %s %.1f%%" $stage $share]
+puts [format "FIGURE slvt_share_without_spares %s %.1f%%" $stage $function_share]
+puts [format "FIGURE cells %s %d, %d without spares" $stage $cells $function_cells]
 puts [format "FIGURE utilization %s %.1f%%" $stage $utilization]
+puts [format "FIGURE utilization_without_spares %s %.1f%%" $stage $function_utilization]
 
 set limit $::env(CHECK_SLVT_LIMIT)
 if {$share > $limit} {

@@ -132,6 +132,30 @@ cell-share: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/2_1_floorplan.odb
 	CHECK_ODB=$(RESULTS)/$(FINAL_STAGE).odb CHECK_SLVT_LIMIT=32 CHECK_PENDING=$(PENDING_DIR)/cell_share.txt \
 	  $(PNR_RUN) scripts/cell_share.tcl 2>&1 | tee $(CHECKS)/cell_share.log
 
+# Spare cell islands of the final layout against the spare settings of
+# release 2.2
+SPARE_SETTINGS := $(CURDIR)/flow/config_1300_spare.mk
+
+.PHONY: spare-cells spare-cells-bad
+spare-cells: $(RESULTS)/$(FINAL_STAGE).odb $(SPARE_SETTINGS)
+	mkdir -p $(PENDING_DIR)
+	rm -f $(PENDING_DIR)/spare_cells.txt
+	CHECK_ODB=$< CHECK_SETTINGS=$(SPARE_SETTINGS) CHECK_PENDING=$(PENDING_DIR)/spare_cells.txt \
+	  $(PNR_RUN) scripts/spare_cells.tcl 2>&1 | tee $(CHECKS)/spare_cells.log
+
+# The check must fail on islands with a flop taken out and a gate input on a
+# function net, and on a layout without spares
+spare-cells-bad: $(RESULTS)/$(FINAL_STAGE).odb $(SPARE_SETTINGS)
+	mkdir -p $(CHECKS)
+	! CHECK_ODB=$< CHECK_SETTINGS=$(SPARE_SETTINGS) CHECK_EDIT=$(CURDIR)/tests/cases/spare_island_broken.tcl \
+	  $(PNR_RUN) scripts/spare_cells.tcl > $(CHECKS)/spare_cells_bad.log 2>&1
+	grep -E "FAIL island spare_[0-9]+ \(fence_u_capture1\) is incomplete: .*flop 1 of 2" $(CHECKS)/spare_cells_bad.log
+	grep -F "FAIL unused spares with an input off the tie nets: 1" $(CHECKS)/spare_cells_bad.log
+	! CHECK_ODB=$< CHECK_SETTINGS=$(SPARE_SETTINGS) CHECK_EDIT=$(CURDIR)/tests/cases/spare_cells_removed.tcl \
+	  $(PNR_RUN) scripts/spare_cells.tcl > $(CHECKS)/spare_cells_removed.log 2>&1
+	grep -F "FAIL no spare cells" $(CHECKS)/spare_cells_removed.log
+	@echo "$@: the check failed on tests/cases/spare_island_broken.tcl and tests/cases/spare_cells_removed.tcl, as it must"
+
 # Each measurement must fail on its bad input
 .PHONY: rx-spread-bad tx-skew-bad clock-insertion-bad cell-share-bad
 rx-spread-bad: CASE = tests/cases/rx_slow_bit.tcl
@@ -153,7 +177,7 @@ cell-share-bad: $(RESULTS)/$(FINAL_STAGE).odb
 
 # Every check of the routed design, for sign-off. All of them run, and each
 # miss leaves its row in $(CHECKS)/pending_rows.txt.
-ROUTED_CHECKS := rx-spread tx-skew clock-insertion cell-share reset-x scan-shift
+ROUTED_CHECKS := rx-spread tx-skew clock-insertion cell-share reset-x scan-shift$(if $(filter 1300_spare,$(GRADE)), spare-cells)
 .PHONY: own-checks checks-bad
 own-checks:
 	@mkdir -p $(PENDING_DIR)
@@ -173,7 +197,8 @@ own-checks:
 	if [ $$status -ne 0 ]; then echo "own-checks: misses in $(CHECKS)/pending_rows.txt"; cat $(CHECKS)/pending_rows.txt; fi; \
 	exit $$status
 
-checks-bad: rx-spread-bad tx-skew-bad clock-insertion-bad cell-share-bad reset-x-bad scan-shift-bad equivalence-bad
+checks-bad: rx-spread-bad tx-skew-bad clock-insertion-bad cell-share-bad reset-x-bad scan-shift-bad equivalence-bad \
+  $(if $(filter 1300_spare,$(GRADE)),spare-cells-bad)
 
 # Continuous integration proves the last netlist of its flow
 ci: equivalence equivalence-bad
@@ -181,12 +206,22 @@ ci: equivalence equivalence-bad
 # Failing setup paths by class, with the share of each threshold voltage,
 # on the placed layout or on a later stage
 CLASS_STAGE ?= 3_place
-.PHONY: path-classes
+CLASS_ENV = CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_ODB=$(RESULTS)/$(CLASS_STAGE).odb CHECK_SDC=$(CURDIR)/constraints/kamet_ntl_func.sdc \
+  CHECK_RC=$(CURDIR)/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(if $(wildcard $(RESULTS)/$(CLASS_STAGE).spef),CHECK_SPEF=$(RESULTS)/$(CLASS_STAGE).spef)
+
+.PHONY: path-classes path-classes-bad
 path-classes: $(RESULTS)/$(CLASS_STAGE).odb
 	mkdir -p $(CHECKS)
-	CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" CHECK_ODB=$< CHECK_SDC=$(CURDIR)/constraints/kamet_ntl_func.sdc \
-	  CHECK_RC=$(CURDIR)/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(if $(wildcard $(RESULTS)/$(CLASS_STAGE).spef),CHECK_SPEF=$(RESULTS)/$(CLASS_STAGE).spef) \
-	  $(PNR_RUN) scripts/path_classes.tcl 2>&1 | grep -v 'STA-1122' | tee $(CHECKS)/path_classes_$(CLASS_STAGE).log
+	$(CLASS_ENV) $(PNR_RUN) scripts/path_classes.tcl 2>&1 | grep -v 'STA-1122' | tee $(CHECKS)/path_classes_$(CLASS_STAGE).log
+
+# The check must fail on a register that lies outside every unit
+path-classes-bad: $(RESULTS)/$(CLASS_STAGE).odb
+	mkdir -p $(CHECKS)
+	! $(CLASS_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/register_outside_units.tcl \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(CHECKS)/path_classes_bad.log 2>&1
+	grep -F "no class for rst_hk_n -> hk_reset_stage1" $(CHECKS)/path_classes_bad.log
+	grep -F "classes: FAIL 1 of" $(CHECKS)/path_classes_bad.log
+	@echo "$@: the check failed on tests/cases/register_outside_units.tcl, as it must"
 
 # Figures of the SRAM clock stage on the final layout, at the slow and the
 # fast corner, each in a session of its own
