@@ -7,6 +7,9 @@ PNR_EXE   ?= /usr/local/bin/laypnr
 SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 SYNTH_RUN    = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
+# ECO patch: gatesyn maps the changed logic onto the spare kinds
+ECO_MAP_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/eco_map.tcl
+
 # Layout: the flow runs laypnr in place of openroad, with hooks of its own
 # commands before global placement and before global routing
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/scan_enable_layers.tcl \
