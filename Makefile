@@ -319,3 +319,6 @@ include flow/grade.mk
 
 # Release 2.1, the power recovery of release 2.0
 include flow/lp.mk
+
+# Release 2.2, release 2.1 with spare cells
+include flow/spare.mk

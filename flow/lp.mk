@@ -34,7 +34,8 @@ signoff-2.1: release-2.0-def
 	$(MAKE) --no-print-directory GRADE=$(GRADE_2_1) EQUIV_STAGE=6_final equivalence || status=1; \
 	exit $$status
 
-# Hand-off views of release 2.1 from its final results
-.PHONY: handoff
-handoff:
-	$(MAKE) --no-print-directory GRADE=$(GRADE_2_1) handoff-views HANDOFF=$(CURDIR)/build/handoff
+# Hand-off views of release 2.1 from its final results (make handoff gives
+# release 2.2's)
+.PHONY: handoff-2.1
+handoff-2.1:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_1) handoff-views HANDOFF=$(CURDIR)/build/handoff_2_1
