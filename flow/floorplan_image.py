@@ -29,9 +29,11 @@ arguments = parser.parse_args()
 # Read the layout
 design = read_def(arguments.def_file, read_lef(arguments.lef, {}))
 logic = {name: cell for name, cell in design.components.items()
-         if not cell.master.block and not cell.master.is_physical()}
+         if not cell.master.block and not cell.master.is_physical() and not name.startswith("spare_")}
+spares = [cell for name, cell in design.components.items() if name.startswith("spare_")]
 macros = [cell for cell in design.components.values() if cell.master.block]
-print(f"Floorplan image: {len(logic)} logic cells, {len(macros)} macros, {len(design.regions)} fences")
+print(f"Floorplan image: {len(logic)} logic cells, {len(spares)} spare cells, {len(macros)} macros, "
+      f"{len(design.regions)} fences")
 
 
 def unit_of_name(name):
@@ -112,6 +114,11 @@ unassigned_shapes = picture.layer(UNASSIGNED[1])
 for name, cell in logic.items():
     group_of.get(unit.get(name), unassigned_shapes).insert(cell.box())
 
+# Draw the spare cells over the logic, each island as one block
+spare_shapes = picture.layer("#1a202c")
+for cell in spares:
+    spare_shapes.insert(cell.box())
+
 # Draw the macros, tinted by the path that owns them
 macro_layers = {
     "u_tx_path": picture.layer("#bee3f8", "#1a202c", width=2),
@@ -150,6 +157,8 @@ x = design.die.left
 items = [(label, shapes) for label, _, shapes in group_layers]
 if open_cells:
     items.append((UNASSIGNED[0], unassigned_shapes))
+if spares:
+    items.append(("Spare cells", spare_shapes))
 items += [("Queue SRAM", macro_layers["u_tx_path"]), ("Reassembly SRAM", macro_layers["u_rx_path"]),
           ("Fence", fences)]
 for label, shapes in items:

@@ -112,6 +112,10 @@ def main():
             add("SRAM pin nets (switching)", switching)
             add("SRAM leakage", leakage)
             continue
+        # Spare cells are no part of the function, so they stand apart
+        if name.startswith("spare_"):
+            add("spare cells (flop clock pins and leakage)", internal + switching + leakage)
+            continue
         add("cell leakage", leakage)
         if CLOCK_GATE.match(cell) or CLOCK_TREE_NAME.match(name):
             add("clock tree", internal + switching)
