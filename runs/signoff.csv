@@ -47,6 +47,22 @@ kamet_ntl_1300_lp,setup_slack_ns,0.024746
 kamet_ntl_1300_lp,synth_cells,51826
 kamet_ntl_1300_lp,timed_endpoints,69878
 kamet_ntl_1300_lp,wire_length_um,709538
+kamet_ntl_1300_spare,bench_credit_return_cycles,7
+kamet_ntl_1300_spare,bench_segment_cycles,32
+kamet_ntl_1300_spare,bench_tx_lane_busy_pct,100
+kamet_ntl_1300_spare,cell_area_um2,10500.9
+kamet_ntl_1300_spare,core_area_um2,57567.9
+kamet_ntl_1300_spare,die_area_um2,60207.7
+kamet_ntl_1300_spare,excepted_endpoints,952
+kamet_ntl_1300_spare,exceptions,8
+kamet_ntl_1300_spare,hold_slack_ns,0.014041
+kamet_ntl_1300_spare,max_delays_ns,0.769
+kamet_ntl_1300_spare,period_ns,0.769
+kamet_ntl_1300_spare,power_mw,122.407
+kamet_ntl_1300_spare,setup_slack_ns,0.020057
+kamet_ntl_1300_spare,synth_cells,51826
+kamet_ntl_1300_spare,timed_endpoints,70034
+kamet_ntl_1300_spare,wire_length_um,694922
 kamet_ntl_eco1,bench_credit_return_cycles,7
 kamet_ntl_eco1,bench_segment_cycles,32
 kamet_ntl_eco1,bench_tx_lane_busy_pct,100

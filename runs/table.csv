@@ -43,3 +43,5 @@ signoff_grade_82b8fd1,grade_1300.rst,signoff,20,28.1,0.0,9.1,0,0,10383.4,62955
 release_2_0_ab87567,release_2_0.rst,signoff,20,28.1,0.0,9.1,0,0,10383.4,62955
 signoff_lp_6221ef5,power_recovery.rst,signoff,20,24.7,0.0,8.9,0,0,10426.7,62531
 release_2_1_6221ef5,release_2_1.rst,signoff,20,24.7,0.0,8.9,0,0,10426.7,62531
+signoff_spare_f99cafc,spare_cells.rst,signoff,20,20.1,0.0,14.0,0,0,10500.9,63917
+rehearsal_e1194d0,spare_cells.rst,signoff,20,-5.9,-6.7,14.0,0,0,10500.9,63917
