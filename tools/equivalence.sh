@@ -24,10 +24,12 @@ for file in "$EQUIV_NETLIST" $EQUIV_LIBS; do
     exit 1
   fi
 done
-if [ ! -d "$EQUIV_STAGES" ]; then
-  echo "equivalence: FAIL missing synthesis stages $EQUIV_STAGES"
-  exit 1
-fi
+for stages in $EQUIV_STAGES; do
+  if [ ! -d "$stages" ]; then
+    echo "equivalence: FAIL missing synthesis stages $stages"
+    exit 1
+  fi
+done
 
 # Write the reference from the RTL without the ports that the netlist rewires
 echo "equivalence: writing the reference of $EQUIV_TOP"
@@ -69,7 +71,16 @@ for port in ports:
 text = text[:header.start(1)] + ',\n    '.join(names) + text[header.end(1):]
 open(target, 'w').write(text)
 PY
-cp -r "$EQUIV_STAGES" "$work/in/stages"
+# Copy each synthesis's inner stages as hints. A metal-only ECO's netlist
+# needs both the release's and the patched RTL's, because its untouched
+# logic comes from the first and its patch from the second.
+hints=""
+count=0
+for stages in $EQUIV_STAGES; do
+  count=$((count + 1))
+  cp -r "$stages" "$work/in/stages_$count"
+  hints+="'in/stages_$count', "
+done
 
 # Write the job. Several clocks need control_rule off, so glitches and
 # crossings are left to the crossing check.
@@ -92,7 +103,7 @@ done
   echo "clock: [${clocks%, }]"
   echo "control_rule: off"
   [ -n "$constants" ] && echo "constants: {${constants%, }}"
-  echo "hints: ['in/stages']"
+  echo "hints: [${hints%, }]"
   echo "threads: $EQUIV_THREADS"
   echo "budget_wall_s: $EQUIV_BUDGET_S"
   echo "report_json: eqcheck_report.json"
