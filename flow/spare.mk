@@ -163,13 +163,15 @@ rehearsal-own-checks:
 	$(MAKE) --no-print-directory own-checks $(REHEARSAL_CHECK_VARS)
 
 # Equivalence of the ECO's netlist with the patched RTL. The hints are
-# the inner stages of the synthesis of that RTL.
+# the inner stages of the synthesis of that RTL and of release 2.2's:
+# with the first alone the proof found no relation between the registers
+# and ended without an answer.
 rehearsal-equivalence: $(REHEARSAL_NETLIST)
 	$(MAKE) --no-print-directory $(REHEARSAL_CHECKS)/netlist/6_final.v $(REHEARSAL_CHECKS)/chains_6_final.txt $(REHEARSAL_CHECK_VARS)
 	mkdir -p $(REHEARSAL_CHECKS)/pending
 	rm -f $(REHEARSAL_CHECKS)/pending/equivalence.txt
 	EQUIV_TOP=$(TOP) EQUIV_RTL="$(REHEARSAL_RTL_FILES)" EQUIV_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	  EQUIV_STAGES=$(REHEARSAL_SYNTH)/stages EQUIV_CLOCKS="clk_core rx_fclk0 rx_fclk1 tx_clk hk_clk" \
+	  EQUIV_STAGES="$(REHEARSAL_SYNTH)/stages $(GRADE_2_2_DIR)/flow/synth/stages" EQUIV_CLOCKS="clk_core rx_fclk0 rx_fclk1 tx_clk hk_clk" \
 	  EQUIV_HOLD="scan_en=0" EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=1800 EQUIV_THREADS=4 \
 	  EQUIV_DEFINES="$(REHEARSAL_DEFINES)" \
 	  EQUIV_DIR=$(REHEARSAL_CHECKS)/equivalence EQUIV_NETLIST=$(REHEARSAL_CHECKS)/netlist/6_final.v \

@@ -47,14 +47,20 @@ step eco make eco1-ci
 step grade-bench bash -c "make --no-print-directory GRADE=1180 eco1-source && make --no-print-directory grade-source && \
   signoff run signoff/kamet_ntl_1300.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-grade-bench"
 
-# Check release 2.1's sources and benches with its SRAM clock gates, run its
-# flow through detailed routing with its checks, and prove its routed
-# netlist equal to its RTL. The checks' bad inputs ran on release 1.0's
-# layout above, with the same scripts, so they are not repeated here.
-step lp-bench bash -c "make --no-print-directory GRADE=1180 eco1-source && make --no-print-directory GRADE=1300_lp grade-source && \
-  signoff run signoff/kamet_ntl_1300_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-lp-bench"
-step lp-flow make GRADE=1300_lp place-check route-check
-step lp-equivalence make GRADE=1300_lp equivalence
+# Check release 2.2's sources and benches, which are release 2.1's with
+# its SRAM clock gates, run its flow with the spare cells through detailed
+# routing with its checks, and prove its routed netlist equal to its RTL.
+# Release 2.1's flow differs only by the spares, so for time it stands in
+# for it here (the README says so). The checks' bad inputs ran on release
+# 1.0's layout above, with the same scripts, so they are not repeated here.
+step spare-bench bash -c "make --no-print-directory GRADE=1180 eco1-source && make --no-print-directory GRADE=1300_spare grade-source && \
+  signoff run signoff/kamet_ntl_1300_spare.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-spare-bench"
+step spare-flow make GRADE=1300_spare place-check route-check
+step spare-equivalence make GRADE=1300_spare equivalence
+
+# Rehearse the metal-only ECO on the routed design of that flow, check that
+# it moved no cell, and prove its netlist equal to the patched RTL
+step rehearsal make rehearsal-ci def-changes-bad eco-patch-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
