@@ -526,3 +526,87 @@ was fixed in the plan, and the last column gives the run that covers it
        ``make path-classes``, worst at 124.0 ps on the routed
        database with 0 failing endpoints, and the gate stage's figures
        are those of P1
+
+Review of the spare cell plan
+-----------------------------
+
+A reading of the plan for release 2.2, release 2.1 with spare cells and
+a metal-only ECO stage rehearsed on a test change (architecture, Release
+2.2: spare cells for metal-only ECOs), against the flow's hooks and
+checks as built, found area, power, IR drop, insertion and the lock of a
+configuration that includes another's locked limits in order, and the
+five faults below. Each was fixed in the plan, and the last column gives
+the run that covers it (``runs/spare_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - no.
+     - finding
+     - severity
+     - status
+   * - R1
+     - Spare flops with every input tied and left off the chains fail the
+       floorplan check, which wants every flop to be a scan flop on a
+       chain with its scan enable on the ``scan_en`` tree, and the stitch
+       hook stops on a scan flop without a clock; islands added after
+       stitching stay off the chains.
+     - high
+     - fixed: the islands are made in the post-global-placement hook
+       before the chains are stitched, and each spare flop is a scan flop
+       with its clock on its domain's clock, its scan enable on
+       ``scan_en`` and only its data input tied. On release 2.2's build
+       the floorplan and scan check passes with all 78 spare flops on
+       the 12 chains, and the scan shift simulation passes through every
+       chain (``make GRADE=1300_spare place-check own-checks``)
+   * - R2
+     - Copying the changed registers' whole fan-in cones, as ECO 1 did,
+       needs far more gates than the islands hold: a read data bit's cone
+       is its whole select tree, and synthesis of the patched RTL maps
+       the untouched logic anew.
+     - high
+     - fixed: the patch is the logic between the nets that the routed
+       and the patched netlists share by function, with the smallest
+       rewiring inside the routed cone where that cut is large, mapped
+       onto the spare kinds alone. The rehearsal's patch takes 20 spare
+       gates and 2 spare flops, against 102 gates for the plain cut at
+       the first shared nets, and its netlist is proved equal to the
+       patched RTL (``make eco-patch``, ``make rehearsal-equivalence``)
+   * - R3
+     - One gate of each kind per island, taken nearest first for each
+       gate, strings a ten-gate change over three or four islands about
+       30 um apart. ECO 1's gates along a long wire lost up to 224 ps of
+       setup, the tightest classes have 22 to 54 ps, and no island held
+       a cell to fix FF hold (8.9 ps).
+     - medium
+     - fixed: each island holds two of each common kind, two buffers and
+       a hold buffer, and each cone of the patch takes the one or two
+       islands nearest its registers. In the rehearsal the counter's cone takes
+       two islands 19.7 um apart and each read data cone one island 6.4
+       and 13.2 um from its pin. Setup still misses by 5.9 ps at SS on
+       the two counter flops (open, ``runs/spare_cells.rst``), hold holds
+       14.0 ps at FF, and hold repair with spare hold buffers was not
+       needed
+   * - R4
+     - Tying off a flop that the change leaves dead breaks its scan chain
+       and takes a sink off a balanced clock leaf, so the chain trace and
+       the scan shift target fail.
+     - medium
+     - fixed: a dead flop keeps its clock, scan enable, scan input and
+       place in its chain, and only its data input is tied. The rehearsal's change leaves
+       two gates dead and no flop, so this rule is written in the ECO
+       stage but not exercised (open); the chain trace and the scan shift
+       simulation pass on the rehearsal's database
+   * - R5
+     - Built as ``GRADE=1300_lp`` with spares, release 2.2 would write
+       into release 2.1's build folder, whose final DEF is release 2.2's
+       frozen start, and a grade named only ``spare`` loses the clock
+       period and the SRAM clock gates, which the grade table keys on.
+     - medium
+     - fixed: release 2.2 is the grade ``1300_spare``, with its own
+       build folder and configuration, and spare insertion is a flow
+       setting that only that grade sets. Its sign-off's ``frozen``
+       check finds no change of ports, pins, pin order and outline
+       against release 2.1's final DEF, and releases 1.0 to 2.1 rebuild
+       from this flow with final DEFs equal to their release runs'

@@ -9,23 +9,45 @@ that you integrate against is defined in the interface specification.
 This page covers what the chip must provide around the block, what it
 gets with the hand-off, and what was not checked.
 
-The hand-off is that of release 2.1, the power recovery of release 2.0,
-which ``make handoff`` writes from its final database. Release 2.1 is a
-new layout of release 2.0's function at the same clk_core period of
-769 ps, with a clock gate for each SRAM that opens only in the cycles in
-which the SRAM is accessed. It keeps every port, pin, pin order, the
-outline and the supply straps of release 2.0, and so of releases 1.0 and
-1.1, and a chip floorplanned with any of them takes release 2.1
-unchanged. The sign-off's ``frozen`` check shows it: it compares the
-ports, pins, pin order and outline of release 2.1 with release 2.0's
-final DEF and finds no change, as release 2.0's did against release
-1.1's. The pin orders for both neighbours in the pin order document
-therefore hold for all four releases. Software tells release 1.0 apart
-by INFO bits 15:8 (0x01). Releases 1.1, 2.0 and 2.1 read 0x02, since
-their function at the ports is the same, and the interface
-specification gives what differs under Revisions. ``make handoff-2.0``,
-``make handoff-1.1`` and ``make handoff-1.0`` write the views of the
-earlier releases.
+``make handoff`` writes the views of release 2.2, release 2.1 with 624
+spare cells in its base layers for metal-only ECOs. Release 2.2 keeps
+every port, pin, pin order, the outline and the supply straps of release
+2.1, and so of releases 1.0 to 2.0: the sign-off's ``frozen`` check
+compares its ports, pins, pin order and outline with release 2.1's final
+DEF and finds no change, as release 2.1's did against release 2.0's. A
+chip floorplanned with any earlier release takes release 2.2 unchanged,
+and the pin orders for both neighbours in the pin order document hold
+for all five releases. Release 2.2's function at the ports is release
+2.1's, so it reads INFO 15:8 as 0x02. Its sign-off build passed every
+check (``runs/spare_cells.rst``), and its hand-off views were written
+from that build and read back (``make handoff``: clock-to-output of
+clk_core 467.1 ps at SS and 273.3 ps at FF, of tx_clk 174.7 and 98.5 ps,
+of hk_clk 218.9 and 109.3 ps). Its release run from a clean checkout is
+not made yet, so release 2.1 stays the released block until then; the
+figures below this section are release 2.1's release run, which
+release 2.2's sign-off build repeats within the differences listed in
+the README. ``make handoff-2.1``, ``make handoff-2.0``, ``make
+handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier
+releases.
+
+The spares stand in 39 islands of 16 cells (two INVx2, two BUFx2, one
+HB1xp67, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x2,
+two SDFHx1 scan flops, a TIEHIx1 and a TIELOx1, all RVT), one in each
+lane fence and in the register port's fence with its flops on that
+fence's clock, and 34 in the middle band and the centre on clk_core. A
+change of function is made by a metal-only ECO on the final database:
+the patched RTL is synthesized with the release's script, the logic
+difference against the routed netlist is mapped onto the spare kinds,
+spares in the one or two islands nearest each changed register are
+rewired, and the touched nets are routed again, with no cell added,
+moved or resized (specification, Spare cells and metal-only ECOs). It
+is checked by its own sign-off configuration, which keeps the base
+layers, clock tree, pins, pin order and outline against the release's
+final DEF, by the equivalence proof of its netlist against the patched
+RTL, and by the project's checks on its database. The stage was
+rehearsed on a test change that never ships; the rehearsal missed setup
+by 5.9 ps at SS, so a real change must close its timing before its
+masks are made.
 
 Every measured figure on this page names the run that made it, the
 sign-off run or the hand-off run, which are described in section Runs.

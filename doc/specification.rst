@@ -721,6 +721,139 @@ each measured from the pins. The transmit skew of a lane is the largest
 difference between a data pin's change and its forwarded clock's rising
 edge, both at the pins.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 2.2 is release 2.1 with spare cells in its base layers, so that a
+later change of function can be made in the metal layers alone while the
+base masks stay as they are. The RTL and the synthesized netlist hold no
+spare cell. The layout flow adds them when the setting ``SPARE_CELLS`` is
+on, which only the spare grade (``GRADE=1300_spare``) sets, so releases
+1.0 to 2.1 build as before. Every report gives the function cells and the
+spares apart, and spare instance names start with ``spare_``.
+
+The spares stand in islands of 16 cells. An island holds what a small
+change needs: logic for a few gates of next-state or select logic, a
+buffer pair for a long wire, a hold buffer, two flops of the kind that
+the registers use, and a tie cell of each polarity.
+
+======  =======================  ==========  ======  ==========
+kind    cell                     per island  total   area, um2
+======  =======================  ==========  ======  ==========
+inv     INVx2_ASAP7_75t_R        2           78      4.55
+buf     BUFx2_ASAP7_75t_R        2           78      5.69
+hold    HB1xp67_ASAP7_75t_R      1           39      2.27
+nand2   NAND2x1_ASAP7_75t_R      2           78      6.82
+nor2    NOR2x1_ASAP7_75t_R       2           78      6.82
+aoi22   AOI22x1_ASAP7_75t_R      1           39      5.69
+oai22   OAI22x1_ASAP7_75t_R      1           39      5.69
+xor2    XOR2x2_ASAP7_75t_R       1           39      6.25
+flop    SDFHx1_ASAP7_75t_R       2           78      28.43
+tiehi   TIEHIx1_ASAP7_75t_R      1           39      1.71
+tielo   TIELOx1_ASAP7_75t_R      1           39      1.71
+total                            16          624     75.6
+======  =======================  ==========  ======  ==========
+
+The count is about 1% of release 2.1's 62,531 placed cells, which is 625
+cells or 39 islands of 16. The 75.6 um2 raise the utilization of the
+final layout from 67.3% to 67.5%, and the spares add about 0.1 mW of
+leakage and flop clock power at the workload.
+
+The islands are made in the post-global-placement hook, ahead of the scan
+chains, and placed from the data flow rather than on a grid:
+
+- one in each of the five fences (both capture units, both launch units
+  and the register port), whose flops are clocked by the fence's own
+  clock (rx_fclk0, rx_fclk1, tx_clk twice and hk_clk),
+- 28 where the function cells of the middle band and the centre are
+  densest, found by a k-means over 5 um bins of those cells, each bin
+  weighed by the square root of its cells so that the sparse ends of the
+  band still draw islands,
+- 6 more where those cells lie farthest from any island.
+
+An island stands in the middle band (1 um clear of the SRAM rows) or in
+the centre, never over an SRAM or in a pin channel, and 2 um clear of a
+fence that it does not belong to, because the gaps between the lane
+fences hold their clock and repair buffers. Its cells abut in four rows
+of about 1.8 um and are locked in place, so that legalization moves the
+function cells around them and nothing moves the spares.
+
+Spare gates and tie cells are dont_touch from the start, so repair never
+removes, resizes or buffers them. Their inputs are tied to the island's
+low tie and their outputs are open. Spare flops are full members of the
+scan and clock structure: each is a scan flop with its clock on its
+domain's clock net, its scan enable on ``scan_en``, its scan input and
+output in a chain, and only its data input tied. The tree builder
+balances them like any register (clk_core's on the ordinary register
+tree, and in a capture unit on the lane's ordinary tree, never on the
+capture flops' own branch). They can be dont_touch only once the tree is
+built, because the tree builder stops on a kept flop, so the tree hook
+sets it then, by name.
+
+A cell that a change needs should lie near the logic it joins. In
+release 2.2's sign-off build a function cell of the middle band or the
+centre lies at most 35.8 um from an island, one in a pin channel at most
+73.7 um (the channels run 42 um into the SRAM rows, where no island may
+stand), and a cell of a fence at most 17.7 to 23.6 um from the fence's
+own island (``make spare-cells``).
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+A change is made on release 2.2's final database in five steps, each a
+make target, and nothing is placed, moved, resized or removed.
+
+1. The patched RTL is a copy of release 2.2's sources with the change's
+   patch from ``eco/``, synthesized with the release's own script and
+   settings.
+2. The patch is the logic difference only. Every net of the routed
+   netlist and of the patched netlist gets a signature from random
+   simulation, with the registers, SRAM outputs and ports as inputs.
+   The changed points are the registers, SRAM inputs and outputs whose
+   function differs, and the new registers. Each changed point is
+   traced back through the patched netlist to the first nets that the
+   routed netlist also holds. Where that cut is large (a read data bit's
+   select tree), the smallest rewiring inside the routed cone is taken
+   instead: one pin of the routed cone is moved to a value built from the
+   old net and a few patched nets. The logic is mapped onto the spare
+   kinds alone, and the routed netlist with the patch applied is
+   simulated against the patched netlist before anything is written
+   (``make eco-patch``).
+3. Each cone of the patch takes the one or two islands nearest its
+   registers that hold the kinds it needs: a changed pin's cone beside
+   the pin, and the new registers, with the cone that they share, beside
+   their latest inputs. Cells nearest a register take its island first,
+   so that a path crosses between the two islands once. The ties of
+   every spare taken are cut and its pins wired. Logic that the change
+   leaves dead is disconnected at its outputs with its inputs tied, and
+   a dead flop keeps its clock, scan enable and place in its chain with
+   only its data input tied.
+4. The touched nets lose their wires and are routed again incrementally.
+   Setup is repaired with spare buffers in front of a spare gate's long
+   wire, each kept only where it raises the worst slack, and hold with
+   spare hold buffers in front of a failing input. The final stage
+   writes DEF, netlist, SPEF and GDS (``make rehearsal-build``).
+5. The layout comparison fails on any cell added, removed, moved or
+   resized and gives the nets rerouted and the layers that changed
+   (``scripts/def_changes.py``). The change's sign-off configuration
+   keeps ``base_layers``, the clock tree, pins, pin order and outline
+   against release 2.2's final DEF with ``files.synth`` the patched
+   netlist, the equivalence check proves the ECO's netlist equal to the
+   patched RTL, and the project's checks, the chain trace and the scan
+   shift simulation among them, run on its database
+   (``make rehearsal-signoff``).
+
+The stage was rehearsed on a test change that never ships: a count of
+dropped receive segments in STATUS bits 9:8, with two flops in clk_core,
+their next-state logic and two read data bits. Its patch takes 20 spare
+gates (6 inverters, 5 NAND2, 5 NOR2, 2 AOI22 and 2 OAI22) and 2 spare
+flops from four islands, and setup repair took 2 spare buffers. No cell
+was added, removed, moved or resized, 55 nets were routed again on M1 to
+M7, and the sign-off's ``frozen`` check finds the base layers, the clock
+tree, the pins and the outline unchanged. Setup misses by 5.9 ps at SS on
+the two counter flops, behind the STATUS write strobe, and hold holds
+14.0 ps at FF (``runs/spare_cells.rst``).
+
 Protocol models
 ---------------
 
