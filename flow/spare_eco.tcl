@@ -236,23 +236,22 @@ foreach point [dict get $::patch changed_points] {
     }
     dict set anchor [dict get $point point] [inst_point $inst]
 }
-foreach cone $cones {
-    lassign $cone type name members
-    if {$type ne "register"} {
-        continue
-    }
-    # Weigh each input's driver by its arrival at the slow corner, halving
-    # the weight for every 25 ps that it comes before the latest input,
-    # so that the logic stands beside its late inputs
+# Weigh each input's driver by its arrival at the slow corner, halving
+# the weight for every 25 ps that it comes before the latest input, so
+# that the logic stands beside its late inputs
+proc late_centre {name} {
     set inputs {}
     foreach input [cone_inputs $name] {
-        set net [$block findNet [lindex [dict get $cut $input] 0]]
+        set net [$::block findNet [lindex [dict get $::cut $input] 0]]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
             continue
         }
         set driver [$net getFirstOutput]
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
         lappend inputs [list [driver_point $net] $arrival]
+    }
+    if {![llength $inputs]} {
+        return ""
     }
     set latest [tcl::mathfunc::max {*}[lmap entry $inputs {lindex $entry 1}]]
     set weight_sum 0.0
@@ -265,9 +264,18 @@ foreach cone $cones {
         set sum_x [expr {$sum_x + $weight * [lindex $place 0]}]
         set sum_y [expr {$sum_y + $weight * [lindex $place 1]}]
     }
+    return [list [expr {round($sum_x / $weight_sum)}] [expr {round($sum_y / $weight_sum)}]]
+}
+
+foreach cone $cones {
+    lassign $cone type name members
+    if {$type ne "register"} {
+        continue
+    }
+    set centre [late_centre $name]
     set points {}
-    if {$weight_sum > 0} {
-        lappend points [list [expr {round($sum_x / $weight_sum)}] [expr {round($sum_y / $weight_sum)}]]
+    if {$centre ne ""} {
+        lappend points $centre
     }
     foreach register $members {
         dict for {output owner} $register_output {
@@ -373,6 +381,7 @@ global_route -start_incremental
 set used [dict create]
 set patch_nets [dict create]
 set cone_islands [dict create]
+set cone_pool [dict create]
 set register_flop [dict create]
 foreach cone $cones {
     lassign $cone type name output
@@ -430,6 +439,15 @@ foreach cone $cones {
         utl::error FLW 975 "ECO: no one or two islands hold the cone of $name ($needs)"
     }
     dict set cone_islands $name $islands
+    # Set the cone's spares aside now, its first island's first, so that
+    # a later cone can't take them from an island that both use
+    dict for {kind count} $needs {
+        set picked {}
+        for {set i 0} {$i < $count} {incr i} {
+            lappend picked [take_from $islands $kind]
+        }
+        dict set cone_pool $name $kind $picked
+    }
     if {$type eq "register"} {
         foreach register [lindex $cone 2] {
             set flop [take_from [list $first] flop]
@@ -480,8 +498,12 @@ proc patch_net {name cone} {
 }
 
 # Levels of the patch cells, counted from the cone's output, so that the
-# cells nearest a register take the spares of its island and a path
-# crosses between the two islands of a cone at most once
+# cells nearest a register take the spares of its island. A kind that
+# runs out in the first island goes on in the second, so a path can cross
+# between the two islands more than once (the rehearsal's did, 14 to 13
+# to 14). Holding each path to one crossing put the write strobe's gate
+# in the island farther from its driver there, and the worst slack fell
+# from -1.2 to -24.7 ps, so the stage keeps this order.
 set level [dict create]
 set front {}
 foreach cone $cones {
@@ -522,7 +544,9 @@ foreach entry $ordered {
     set cell [dict get $cells [lindex $entry 0]]
     set name [dict get $cell name]
     set cone [dict get $cone_of $name]
-    set spare [take_from [dict get $cone_islands $cone] [dict get $cell kind]]
+    set pool [dict get $cone_pool $cone [dict get $cell kind]]
+    set spare [lindex $pool 0]
+    dict set cone_pool $cone [dict get $cell kind] [lrange $pool 1 end]
     dict set used [$spare getName] [list [dict get $cell kind] $name]
     dict for {pin net_name} [dict get $cell pins] {
         set iterm [$spare findITerm $pin]
@@ -672,102 +696,187 @@ proc remove_spare {spare net loads} {
     dict set ::free $island $kind [linsert [dict get $::free $island $kind] 0 $spare]
 }
 
-# Repair setup with spare buffers
-# A small spare gate that drives a wire out of its island on the worst
-# path gets a spare buffer beside it, so that it drives only the buffer.
-# A buffer that does not raise the worst slack is taken back.
-set tried [dict create]
-for {set round 1} {$round <= 8 && $setup < 0} {incr round} {
-    set candidate ""
-    foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            set name [get_full_name $pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set inst [$block findInst [file dirname $name]]
-            if {$inst eq "NULL" || ![dict exists $used [$inst getName]] || [lindex [dict get $used [$inst getName]] 0] in {buf hold flop}} {
-                continue
-            }
-            set island [spare_island $inst]
-            set net [[$inst findITerm [file tail $name]] getNet]
-            set far {}
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [spare_island [$load getInst]] ne $island} {
-                    lappend far $load
-                }
-            }
-            if {[llength $far] == 0 || [free_count [list $island] buf] == 0 || [dict exists $tried [$net getName]]} {
-                continue
-            }
-            set candidate [list $inst $island $net]
-            break
-        }
-        if {$candidate ne ""} {
-            break
-        }
-    }
-    if {$candidate eq ""} {
-        break
-    }
-    lassign $candidate inst island net
-    dict set tried [$net getName] 1
-    global_route -start_incremental
-    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    set buffer [insert_spare buf $island $net $loads]
-    lassign [route_touched] new_setup new_hold
-    if {$new_setup > $setup && $new_hold >= min($hold, 0)} {
-        puts "ECO: setup round $round: [$buffer getName] drives the loads of [$inst getName], worst setup slack $setup to $new_setup ps"
-        set setup $new_setup
-        set hold $new_hold
-    } else {
-        puts "ECO: setup round $round: a buffer on [$net getName] gives $new_setup ps against $setup ps, so it is taken back"
-        global_route -start_incremental
-        remove_spare $buffer $net $loads
-        lassign [route_touched] setup hold
-    }
-}
+# Setup repair aims above zero: the stage's own timing read the first
+# rehearsal's worst path 4.7 ps better than sign-off did (-1.2 against
+# -5.9 ps), so the repair rounds go on until the worst slack reaches
+# ECO_SETUP_TARGET_PS (10 ps unless given)
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET_PS)] && $::env(ECO_SETUP_TARGET_PS) ne "" ? $::env(ECO_SETUP_TARGET_PS) : 10.0}]
+puts "ECO: setup repair aims at a worst slack of $setup_target ps"
 
-# Swap the inputs of a spare NAND2 or NOR2 that the worst path enters by
-# its second pin, so that the late signal takes the pin nearer the
-# output. A swap that does not raise the worst slack is taken back.
-proc swap_inputs {inst} {
-    set a [[$inst findITerm A] getNet]
-    set b [[$inst findITerm B] getNet]
-    connect_pin [$inst findITerm A] $b
-    connect_pin [$inst findITerm B] $a
-}
-for {set round 1} {$round <= 4 && $setup < 0} {incr round} {
-    set candidate ""
-    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -slack_max 0] 0]
-    if {$path eq ""} {
-        break
-    }
-    foreach point [get_property $path points] {
-        set name [get_full_name [get_property $point pin]]
-        set inst [$block findInst [file dirname $name]]
-        if {$inst ne "NULL" && [file tail $name] eq "B" && [dict exists $used [$inst getName]]
-            && [lindex [dict get $used [$inst getName]] 0] in {nand2 nor2} && ![dict exists $tried [$inst getName]]} {
-            set candidate $inst
+set tried [dict create]
+
+# The three repairs run in passes, since a repair can leave another
+# path the worst, until a pass raises the worst slack no more. A net,
+# pin or cell once tried is not tried again.
+for {set pass 1} {$pass <= 3 && $setup < $setup_target} {incr pass} {
+    set pass_start $setup
+    # Repair setup with spare buffers
+    # A small spare gate that drives a wire out of its island on the worst
+    # path gets a spare buffer beside it, so that it drives only the buffer.
+    # A buffer that does not raise the worst slack is taken back.
+    for {set round 1} {$round <= 8 && $setup < $setup_target} {incr round} {
+        set candidate ""
+        foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max $setup_target] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set name [get_full_name $pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [$block findInst [file dirname $name]]
+                if {$inst eq "NULL" || ![dict exists $used [$inst getName]] || [lindex [dict get $used [$inst getName]] 0] in {buf hold flop}} {
+                    continue
+                }
+                set island [spare_island $inst]
+                set net [[$inst findITerm [file tail $name]] getNet]
+                set far {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [spare_island [$load getInst]] ne $island} {
+                        lappend far $load
+                    }
+                }
+                if {[llength $far] == 0 || [free_count [list $island] buf] == 0 || [dict exists $tried [$net getName]]} {
+                    continue
+                }
+                set candidate [list $inst $island $net]
+                break
+            }
+            if {$candidate ne ""} {
+                break
+            }
+        }
+        if {$candidate eq ""} {
+            break
+        }
+        lassign $candidate inst island net
+        dict set tried [$net getName] 1
+        global_route -start_incremental
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        set buffer [insert_spare buf $island $net $loads]
+        lassign [route_touched] new_setup new_hold
+        if {$new_setup > $setup && $new_hold >= min($hold, 0)} {
+            puts "ECO: setup round $round: [$buffer getName] drives the loads of [$inst getName], worst setup slack $setup to $new_setup ps"
+            set setup $new_setup
+            set hold $new_hold
+        } else {
+            puts "ECO: setup round $round: a buffer on [$net getName] gives $new_setup ps against $setup ps, so it is taken back"
+            global_route -start_incremental
+            remove_spare $buffer $net $loads
+            lassign [route_touched] setup hold
         }
     }
-    if {$candidate eq ""} {
-        break
-    }
-    dict set tried [$candidate getName] 1
-    global_route -start_incremental
-    swap_inputs $candidate
-    lassign [route_touched] new_setup new_hold
-    if {$new_setup > $setup && $new_hold >= min($hold, 0)} {
-        puts "ECO: setup swap $round: the inputs of [$candidate getName] swapped, worst setup slack $setup to $new_setup ps"
-        set setup $new_setup
-        set hold $new_hold
-    } else {
-        puts "ECO: setup swap $round: swapping the inputs of [$candidate getName] gives $new_setup ps against $setup ps, so it is taken back"
+
+    # Repair setup on the cut: where the worst path leaves a function cell
+    # on a net that also feeds patch cells in an island, a spare buffer from
+    # the island nearest that cell takes the patch's loads, so that the
+    # function cell no longer drives the long wire to the islands. A buffer
+    # that does not raise the worst slack is taken back.
+    for {set round 1} {$round <= 4 && $setup < $setup_target} {incr round} {
+        set candidate ""
+        foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max $setup_target] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set name [get_full_name $pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [$block findInst [file dirname $name]]
+                if {$inst eq "NULL" || [island_of $inst] ne "" || [[$inst getMaster] isSequential]} {
+                    continue
+                }
+                set net [[$inst findITerm [file tail $name]] getNet]
+                if {$net eq "NULL" || [dict exists $tried [$net getName]]} {
+                    continue
+                }
+                set patch_loads {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [dict exists $used [[$load getInst] getName]]} {
+                        lappend patch_loads $load
+                    }
+                }
+                set island [nearest_island $inst buf]
+                if {[llength $patch_loads] == 0 || $island eq ""} {
+                    continue
+                }
+                set candidate [list $inst $island $net $patch_loads]
+                break
+            }
+            if {$candidate ne ""} {
+                break
+            }
+        }
+        if {$candidate eq ""} {
+            break
+        }
+        lassign $candidate inst island net loads
+        dict set tried [$net getName] 1
         global_route -start_incremental
-        swap_inputs $candidate
-        lassign [route_touched] setup hold
+        set buffer [insert_spare buf $island $net $loads]
+        lassign [route_touched] new_setup new_hold
+        if {$new_setup > $setup && $new_hold >= min($hold, 0)} {
+            puts "ECO: cut round $round: [$buffer getName] takes the patch's loads of [$net getName] from [$inst getName], worst setup slack $setup to $new_setup ps"
+            set setup $new_setup
+            set hold $new_hold
+        } else {
+            puts "ECO: cut round $round: a buffer on the patch's loads of [$net getName] gives $new_setup ps against $setup ps, so it is taken back"
+            global_route -start_incremental
+            remove_spare $buffer $net $loads
+            lassign [route_touched] setup hold
+        }
+    }
+
+    # Swap two inputs of a spare gate on the worst path that play the same
+    # part in its function (A and B of a NAND2 or NOR2, A1 and A2 or B1 and
+    # B2 of an AOI22 or OAI22), so that the late signal takes the other pin,
+    # whose arc may be the faster. A swap that does not raise the worst slack
+    # is taken back.
+    set swap_partner [dict create A B B A A1 A2 A2 A1 B1 B2 B2 B1]
+    proc swap_inputs {inst pin other} {
+        set a [[$inst findITerm $pin] getNet]
+        set b [[$inst findITerm $other] getNet]
+        connect_pin [$inst findITerm $pin] $b
+        connect_pin [$inst findITerm $other] $a
+    }
+    for {set round 1} {$round <= 6 && $setup < $setup_target} {incr round} {
+        set candidate ""
+        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -slack_max $setup_target] 0]
+        if {$path eq ""} {
+            break
+        }
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            set inst [$block findInst [file dirname $name]]
+            set pin [file tail $name]
+            if {$inst ne "NULL" && [dict exists $used [$inst getName]]
+                && [lindex [dict get $used [$inst getName]] 0] in {nand2 nor2 aoi22 oai22}
+                && [dict exists $swap_partner $pin] && ![dict exists $tried [$inst getName]/$pin]} {
+                set candidate [list $inst $pin [dict get $swap_partner $pin]]
+            }
+        }
+        if {$candidate eq ""} {
+            break
+        }
+        lassign $candidate inst pin other
+        dict set tried [$inst getName]/$pin 1
+        dict set tried [$inst getName]/$other 1
+        global_route -start_incremental
+        swap_inputs $inst $pin $other
+        lassign [route_touched] new_setup new_hold
+        if {$new_setup > $setup && $new_hold >= min($hold, 0)} {
+            puts "ECO: setup swap $round: $pin and $other of [$inst getName] swapped, worst setup slack $setup to $new_setup ps"
+            set setup $new_setup
+            set hold $new_hold
+        } else {
+            puts "ECO: setup swap $round: swapping $pin and $other of [$inst getName] gives $new_setup ps against $setup ps, so it is taken back"
+            global_route -start_incremental
+            swap_inputs $inst $pin $other
+            lassign [route_touched] setup hold
+        }
+    }
+
+    puts [format "ECO: repair pass %d: worst setup slack %.1f to %.1f ps" $pass $pass_start $setup]
+    if {$setup <= $pass_start} {
+        break
     }
 }
 
