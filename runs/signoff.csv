@@ -63,6 +63,22 @@ kamet_ntl_1300_spare,setup_slack_ns,0.020057
 kamet_ntl_1300_spare,synth_cells,51826
 kamet_ntl_1300_spare,timed_endpoints,70034
 kamet_ntl_1300_spare,wire_length_um,694922
+kamet_ntl_1300_spare_rehearsal,bench_credit_return_cycles,7
+kamet_ntl_1300_spare_rehearsal,bench_segment_cycles,32
+kamet_ntl_1300_spare_rehearsal,bench_tx_lane_busy_pct,100
+kamet_ntl_1300_spare_rehearsal,cell_area_um2,10500.9
+kamet_ntl_1300_spare_rehearsal,core_area_um2,57567.9
+kamet_ntl_1300_spare_rehearsal,die_area_um2,60207.7
+kamet_ntl_1300_spare_rehearsal,excepted_endpoints,952
+kamet_ntl_1300_spare_rehearsal,exceptions,8
+kamet_ntl_1300_spare_rehearsal,hold_slack_ns,0.014042
+kamet_ntl_1300_spare_rehearsal,max_delays_ns,0.769
+kamet_ntl_1300_spare_rehearsal,period_ns,0.769
+kamet_ntl_1300_spare_rehearsal,power_mw,122.407
+kamet_ntl_1300_spare_rehearsal,setup_slack_ns,0.001756
+kamet_ntl_1300_spare_rehearsal,synth_cells,51950
+kamet_ntl_1300_spare_rehearsal,timed_endpoints,70038
+kamet_ntl_1300_spare_rehearsal,wire_length_um,695747
 kamet_ntl_eco1,bench_credit_return_cycles,7
 kamet_ntl_eco1,bench_segment_cycles,32
 kamet_ntl_eco1,bench_tx_lane_busy_pct,100
