@@ -584,10 +584,13 @@ the run that covers it (``runs/spare_cells.rst``).
        a hold buffer, and each cone of the patch takes the one or two
        islands nearest its registers. In the rehearsal the counter's cone takes
        two islands 19.7 um apart and each read data cone one island 6.4
-       and 13.2 um from its pin. Setup still misses by 5.9 ps at SS on
-       the two counter flops (open, ``runs/spare_cells.rst``), hold holds
-       14.0 ps at FF, and hold repair with spare hold buffers was not
-       needed
+       and 13.2 um from its pin. The first rehearsal build missed setup
+       by 5.9 ps at SS on the two counter flops; with a repair buffer on
+       the cut, swaps of equal AOI22 and OAI22 inputs and a 10 ps aim in
+       the stage's own timing, the rehearsal's sign-off run at 600d1dd
+       ends SIGNOFF PASS with setup +1.8 ps at SS and hold 14.0 ps at FF
+       (``runs/spare_cells.rst``). Hold repair with spare hold buffers
+       was not needed, so it is not exercised (open)
    * - R4
      - Tying off a flop that the change leaves dead breaks its scan chain
        and takes a sink off a balanced clock leaf, so the chain trace and

@@ -45,9 +45,10 @@ is checked by its own sign-off configuration, which keeps the base
 layers, clock tree, pins, pin order and outline against the release's
 final DEF, by the equivalence proof of its netlist against the patched
 RTL, and by the project's checks on its database. The stage was
-rehearsed on a test change that never ships; the rehearsal missed setup
-by 5.9 ps at SS, so a real change must close its timing before its
-masks are made.
+rehearsed on a test change that never ships, whose sign-off run ended
+SIGNOFF PASS with 1.8 ps of setup at SS (``make rehearsal-signoff`` at
+600d1dd): a real change must read its timing margin in its own sign-off
+run before its masks are made.
 
 Every measured figure on this page names the run that made it, the
 sign-off run or the hand-off run, which are described in section Runs.

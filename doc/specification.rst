@@ -822,16 +822,22 @@ make target, and nothing is placed, moved, resized or removed.
 3. Each cone of the patch takes the one or two islands nearest its
    registers that hold the kinds it needs: a changed pin's cone beside
    the pin, and the new registers, with the cone that they share, beside
-   their latest inputs. Cells nearest a register take its island first,
-   so that a path crosses between the two islands once. The ties of
+   their latest inputs, and its spares are set aside at once. Cells
+   nearest a register take its island first, and a kind that runs out
+   there goes on in the second island, so a path may cross between the
+   two more than once. The ties of
    every spare taken are cut and its pins wired. Logic that the change
    leaves dead is disconnected at its outputs with its inputs tied, and
    a dead flop keeps its clock, scan enable and place in its chain with
    only its data input tied.
 4. The touched nets lose their wires and are routed again incrementally.
-   Setup is repaired with spare buffers in front of a spare gate's long
-   wire, each kept only where it raises the worst slack, and hold with
-   spare hold buffers in front of a failing input. The final stage
+   Setup is repaired toward 10 ps in the stage's own timing, in passes:
+   spare buffers in front of a spare gate's long wire, a spare buffer
+   from the island nearest a function cell that takes the patch's loads
+   off that cell's net, and swaps of equal inputs of NAND2, NOR2, AOI22
+   and OAI22, each kept only where it raises the worst slack. Hold is
+   repaired with spare hold buffers in front of a failing input. The
+   final stage
    writes DEF, netlist, SPEF and GDS (``make rehearsal-build``).
 5. The layout comparison fails on any cell added, removed, moved or
    resized and gives the nets rerouted and the layers that changed
@@ -847,11 +853,12 @@ The stage was rehearsed on a test change that never ships: a count of
 dropped receive segments in STATUS bits 9:8, with two flops in clk_core,
 their next-state logic and two read data bits. Its patch takes 20 spare
 gates (6 inverters, 5 NAND2, 5 NOR2, 2 AOI22 and 2 OAI22) and 2 spare
-flops from four islands, and setup repair took 2 spare buffers. No cell
-was added, removed, moved or resized, 55 nets were routed again on M1 to
+flops from four islands, and timing repair took 3 spare buffers, one of
+them taking the patch's loads off a function cell of the cut. No cell
+was added, removed, moved or resized, 56 nets were routed again on M1 to
 M7, and the sign-off's ``frozen`` check finds the base layers, the clock
-tree, the pins and the outline unchanged. Setup misses by 5.9 ps at SS on
-the two counter flops, behind the STATUS write strobe, and hold holds
+tree, the pins and the outline unchanged. Its sign-off run ends SIGNOFF
+PASS, with setup +1.8 ps at SS behind the STATUS write strobe and hold
 14.0 ps at FF (``runs/spare_cells.rst``).
 
 Protocol models

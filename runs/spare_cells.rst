@@ -116,78 +116,137 @@ The ECO stage gave each cone its islands:
     cone of _74279_/C1 at (212.7, 66.3) um: aoi22 1 inv 1 oai22 1 nor2 1 from spare_16, 6.4 um away
     cone of rebuffer4894/A at (145.7, 64.4) um: oai22 1 inv 2 nand2 1 from spare_11, 13.2 um away
 
+Spares used in the rehearsal build at 600d1dd (``make rehearsal-signoff``
+in the working build, 2026-12-24):
+
 ===========  ====  =============================================
 kind         used  wire on the spare's nets, um (each spare)
 ===========  ====  =============================================
 flop         2     77.5, 131.7
-inv          6     1.6, 15.6, 57.7, 66.2, 89.7, 95.7
-nand2        5     53.7, 92.1, 104.8, 165.8, 189.2
-nor2         5     18.1, 25.6, 27.2, 61.1, 156.2
-aoi22        2     74.5, 214.8
-oai22        2     73.9, 150.0
-buf          2     25.6, 25.7 (setup repair)
+inv          6     1.6, 15.6, 57.7, 65.8, 89.6, 95.1
+nand2        5     53.6, 91.6, 104.8, 165.8, 189.6
+nor2         5     18.1, 25.6, 27.0, 61.1, 158.4
+aoi22        2     74.1, 217.0
+oai22        2     73.5, 150.0
+buf          3     25.5, 27.0 (setup repair), 95.8 (repair on the cut)
 ===========  ====  =============================================
 
 The wire figure sums every net on the spare's pins, so a spare that
 joins a long existing net counts that net's whole length.
 
-In the first trials the cones took spares nearest first, gate by gate,
-and the new registers' logic ran between three islands: the flow's
-timing of the routed change gave -45.3 ps of setup at the first counter
-flop. Keeping the new registers and the cone that they share together
-gave -30.3 ps, giving a register's island to the cells nearest it gave
--13.9 ps, and placing the counter beside its latest inputs gave -9.8
-ps. The late input is the STATUS write strobe, which leaves the
-configuration's AND gate at 620 ps and then passes six spare gates of
-the patch. The setup repair then tried five spare buffers and kept two,
-which took the flow's figure to -2.6 ps, and no input swap helped.
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
 
-Rehearsal sign-off on ``signoff/kamet_ntl_1300_spare_rehearsal.toml``:
+In the first trials (flow files of e1194d0) the cones took spares
+nearest first, gate by gate, and the new registers' logic ran between
+three islands: the flow's timing of the routed change gave -45.3 ps of
+setup at the first counter flop. Keeping the new registers and the cone
+that they share together gave -30.3 ps, giving a register's island to
+the cells nearest it gave -13.9 ps, and placing the counter beside its
+latest inputs gave -9.8 ps. The late input is the STATUS write strobe,
+which leaves the configuration's AND gate at 609 ps in the sign-off's
+timing and then passes the patch's gates. The setup repair then tried
+five spare buffers and kept two, which took the flow's figure to -2.6
+ps, and no input swap helped. That build's sign-off failed setup at SS
+by 5.9 ps at ``spare_14_flop_2/D`` (2 endpoints); the stage's own timing
+had read -1.2 ps for it.
+
+The sign-off path showed two causes beside the gates' count: the
+strobe's inverter ``_74094_`` drove 15.0 fF, a third of it the wire to
+the patch's first gate, and the path entered ``spare_11_oai22_1``, on
+read data bit 9, by its slower input. The stage at 600d1dd adds (the
+flow's timing, in order):
+
+- a repair on the cut: where the worst path leaves a function cell on a
+  net that also feeds patch cells, a spare buffer from the island
+  nearest that cell takes the patch's loads. ``spare_16_buf_1`` took
+  them from ``_74094_`` (-2.1 to -0.5 ps); one on ``_42536_`` gave -38.4
+  ps and was taken back;
+- swaps of the equal inputs of AOI22 and OAI22 (A1 and A2, B1 and B2)
+  as well as of NAND2 and NOR2: A1 and A2 of ``spare_11_oai22_1``,
+  0.1 to 2.2 ps;
+- a setup aim of 10 ps in the stage's own timing, since that read the
+  first build's path 4.7 ps better than the sign-off did, with the three
+  repairs run in passes until a pass gains nothing (2 passes);
+- each cone's spares set aside when its islands are chosen, so that a
+  later cone can't take them from an island that both use (not met in
+  this rehearsal, whose cones have islands of their own; it broke a
+  trial below).
+
+Tried and not kept, with the sign-off's setup at SS or the flow's own
+figure as given:
+
+- A mapping of the patch that aims at the routed design's slow-corner
+  arrival and required times at the cut (the layout tools' own
+  extraction, each patch net loaded with 3 fF of wire). It kept the
+  area mapping's depth behind the write strobe (six cells to the first
+  counter flop) until its targets were divided by a delay scale of 4.5,
+  and then needed 27 cells with NAND2 7 and NOR2 7 in the counter's
+  cone, which no two islands hold (design review, R3), so the stage
+  stopped. It was taken out again.
+- Holding each path to one crossing between its cone's two islands: the
+  strobe's first gate then stood in the island farther from the strobe's
+  driver, and the flow's figure fell from -1.2 to -24.7 ps.
+- Placing a changed point's cone halfway between the point and its late
+  inputs: the cones then shared islands and the register cone's moved,
+  and the flow's figure fell to -15.9 ps.
+
+The last two were judged by the stage's own timing only. After each
+buffer taken back the reroute differs, which moved the flow's figure by
+up to 5 ps (-7.5 to -12.9 ps in the third trial), so single repairs
+gain or lose by that much at random.
+
+Rehearsal sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make rehearsal-signoff REHEARSAL_SIGNOFF_ARGS=--record`` at 600d1dd in
+the working build, 56.0 minutes with release 2.2's release run beside
+it (``runs/signoff_excerpt_rehearsal.txt``):
 
 ===============================  ====================================================
 check                            result
 ===============================  ====================================================
+verdict                          SIGNOFF PASS, 29 passed (record not applicable: its
+                                 16 figures were written to ``runs/signoff.csv``)
 frozen                           PASS: base layers, clock tree, ports, pins, pin order
                                  and outline unchanged; cells added, removed, moved
-                                 and resized 0; 55 nets rerouted
-layout comparison                0 cells changed, 50 nets connected anew, 55 rerouted,
+                                 and resized 0
+layout comparison                0 cells changed, 51 nets connected anew, 56 rerouted,
                                  wires changed on M1 to M7 (``make rehearsal-changes``)
 equiv, rtl, structure            PASS (the ECO's netlist against the patched netlist
                                  and the patched RTL)
-routing, DRC, LVS                PASS
-setup, func, SS                  FAIL: -5.9 ps at ``spare_14_flop_2/D`` from
-                                 ``u_config.active_status``, 2 endpoints
-hold, FF                         14.0 ps
-bench, gatesim, coverage,        FAIL: the copy's testbench has no test patch yet,
-mutants, goals                   so its model reads STATUS bits 9:8 as 0 and every
-                                 run that reads STATUS fails ("STATUS read 30c,
-                                 must have 04")
+routing, DRC, LVS, IR            PASS
+setup, func                      +1.8 ps (SS), 36 of 36 slack items
+hold                             14.0 ps (FF)
+bench, gatesim, coverage,        PASS with the test patch (``eco/rehearsal_test.patch``):
+mutants, goals                   19 bench items, 24 gate-level items, 13 goals
+power                            122.4 mW
 ===============================  ====================================================
 
-The bench failures show that the locked bench sees the change. The
-project's own proof of the ECO's netlist against the patched RTL first
-ended without an answer after 238 s, because with the patched RTL's
-synthesis stages as its only hints it found no relation between the
-new registers, which keep their spare names, and the RTL's; with a
-reset named as well its search ran out of its budget at 1,440 s. With
-release 2.2's stages as a second hint it proved the netlist equal in 58
-s (``make rehearsal-equivalence``). The sign-off's equivalence checks,
-which pair renamed registers, passed on the first run.
+The first rehearsal sign-off (e1194d0, before the test patch) failed
+its bench items with "STATUS read 30c, must have 04", which shows that
+the locked bench sees the change. The project's own proof of the ECO's
+netlist against the patched RTL passed in 87 s (``make
+rehearsal-equivalence``): with the patched RTL's synthesis stages as its
+only hints it had ended without an answer (238 s, and 1,440 s with a
+reset named), and with release 2.2's stages as a second hint it proves
+the netlist.
 
 The project's checks on the rehearsal's database all pass (``make
 rehearsal-own-checks``): the chain trace and the scan shift simulation
 through all 12 chains, the four-state reset run on the patched RTL and
-the ECO's netlist, clk_core insertion 243.5 ps and skew 45.2 ps, and the
-spare check, which finds 25 of the 624 spares in use (the 24 above and
-the low tie of the island nearest the dead gates).
+the ECO's netlist, clk_core insertion 243.5 ps and skew 45.2 ps, SLVT
+7.1%, and the spare check, which finds 26 of the 624 spares in use (the
+25 above and the low tie of the island nearest the dead gates).
 
 Not run or not met
 ------------------
 
-- The rehearsal's setup miss of 5.9 ps. The patch is mapped for area
-  and knows nothing of its inputs' arrival, and the counter's six gate
-  levels behind the late write strobe cross between two islands once.
-  A mapping that takes the cut nets' arrival times is the next fix.
+- The rehearsal's setup margin is 1.8 ps at SS. The stage's own timing
+  reads a patch path a few ps away from the sign-off's (4.7 ps on the
+  first build, 0.4 ps on this one), and a buffer taken back leaves a
+  reroute that differs by up to 5 ps, so a real change must read its
+  margin in the sign-off run, not in the stage's log.
 - The rehearsal leaves no flop dead, so the stage's treatment of a dead
   flop (its data input tied, its clock, scan enable and chain kept) is
   not exercised.
