@@ -46,3 +46,4 @@ release_2_1_6221ef5,release_2_1.rst,signoff,20,24.7,0.0,8.9,0,0,10426.7,62531
 signoff_spare_f99cafc,spare_cells.rst,signoff,20,20.1,0.0,14.0,0,0,10500.9,63917
 rehearsal_e1194d0,spare_cells.rst,signoff,20,-5.9,-6.7,14.0,0,0,10500.9,63917
 rehearsal_600d1dd,spare_cells.rst,signoff,20,1.8,0.0,14.0,0,0,10500.9,63917
+release_2_2_d609e23,release_2_2.rst,signoff,20,20.1,0.0,14.0,0,0,10500.9,63917
