@@ -110,22 +110,37 @@ done
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"
 
-# Prove; only exit 0 is a pass, and 2 (no answer) is a failure
-echo "equivalence: proving, at most $EQUIV_BUDGET_S s"
-start=$(date +%s)
-set +e
-(cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1
-status=$?
-set -e
-seconds=$(( $(date +%s) - start ))
-grep -E 'Verdict|Found difference' "$work/eqcheck.out" | sed 's/^.*\] //' | head -8 || true
+# Prove; only exit 0 is a pass, and 2 (no answer) is a failure. The search
+# is not the same from run to run: a proof that ends with no answer is run
+# again, up to EQUIV_TRIES runs in all, and each run's verdict is printed.
+# A pass is always a certified proof; a difference (exit 1) or a refusal is
+# never run again.
+tries=${EQUIV_TRIES:-2}
+try=1
+while :; do
+  echo "equivalence: proving, at most $EQUIV_BUDGET_S s (run $try of at most $tries)"
+  rm -f "$work/eqcheck.log" "$work/eqcheck_report.json"
+  start=$(date +%s)
+  set +e
+  (cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1
+  status=$?
+  set -e
+  seconds=$(( $(date +%s) - start ))
+  cp "$work/eqcheck.out" "$work/eqcheck_run$try.out"
+  grep -E 'Verdict|Found difference' "$work/eqcheck.out" | sed 's/^.*\] //' | head -8 || true
+  if [ "$status" -ne 2 ] || [ "$try" -ge "$tries" ]; then
+    break
+  fi
+  echo "equivalence: run $try ended with no answer (exit 2) after $seconds s; running the proof again"
+  try=$((try + 1))
+done
 point=$(grep -m1 'Found difference for PO:' "$work/eqcheck.out" | sed 's/^.*PO: //; s/ (index.*//' || true)
 if [ -n "$point" ]; then
   echo "equivalence: first difference at $point"
 fi
 if [ "$status" -eq 0 ]; then
-  echo "equivalence: PASS in $seconds s"
+  echo "equivalence: PASS in $seconds s (run $try of at most $tries)"
 else
-  echo "equivalence: FAIL, exit $status after $seconds s (1 differs, 2 no answer, 3 to 5 refused or not run)"
+  echo "equivalence: FAIL, exit $status after $seconds s in run $try of at most $tries (1 differs, 2 no answer, 3 to 5 refused or not run)"
 fi
 exit "$status"
