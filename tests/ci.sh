@@ -32,8 +32,43 @@ step bench signoff run signoff/kamet_ntl.toml --only lock,design,bench,coverage,
 # Run the flow at full size and its checks
 step flow make ci-flow
 
-# Prove the flow's last netlist equal to the RTL, and see the proof fail on a wrong netlist
-step equivalence make equivalence equivalence-bad
+# Run one step in the background, beside the steps that follow; its
+# verdict is counted by finish_background at the end
+background_steps=()
+step_background() {
+  local name=$1
+  shift
+  echo "ci: $name: started beside the following steps: $*"
+  ( start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then status=0; else status=1; fi
+    echo "$status $((SECONDS - start))" > "build/ci/$name.status" ) &
+  background_steps+=("$name:$!")
+}
+finish_background() {
+  local entry name pid status seconds
+  for entry in "${background_steps[@]}"; do
+    name=${entry%%:*}
+    pid=${entry#*:}
+    wait "$pid"
+    if read -r status seconds < "build/ci/$name.status" 2>/dev/null && [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+      echo "ci: $name passed in $seconds s"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "ci: $name FAILED in ${seconds:-?} s; last lines of build/ci/$name.log:"
+      tail -25 "build/ci/$name.log"
+    fi
+  done
+}
+rm -f build/ci/*.status
+
+# Prove the flow's last netlist equal to the RTL. The proof must also fail
+# on a netlist with a wrong register; that proof can take about 20 minutes
+# on 4 threads, and it touches only its own folder of the checks, so it
+# runs beside the later steps.
+step equivalence make equivalence
+step_background equivalence-bad make equivalence-bad
 
 # Check the patched sources of release 1.1, run its ECO on the routed design
 # and prove the ECO's netlist equal to the patched RTL
@@ -62,6 +97,7 @@ step spare-equivalence make GRADE=1300_spare equivalence
 # it moved no cell, and prove its netlist equal to the patched RTL
 step rehearsal make rehearsal-ci def-changes-bad eco-patch-bad
 
+finish_background
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
