@@ -200,8 +200,12 @@ rehearsal-signoff: rehearsal-build
 	exit $$status
 
 # Continuous integration: the rehearsal on the routed design of the flow
-# and the equivalence proof of its netlist
-rehearsal-ci:
+# and the equivalence proof of its netlist. rehearsal-ci-build stops
+# before the proof, so that CI can run the proof as a step of its own.
+.PHONY: rehearsal-ci-build
+rehearsal-ci-build:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_2_2) finish
 	$(MAKE) --no-print-directory rehearsal-build
+
+rehearsal-ci: rehearsal-ci-build
 	$(MAKE) --no-print-directory rehearsal-equivalence
