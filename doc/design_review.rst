@@ -301,8 +301,8 @@ stands at the commit that the README's figures come from.
      - Make targets, a CI step and a pending key named the equivalence
        tool outside ``tools/``.
      - fixed
-     - Targets ``equivalence`` and ``equivalence-bad``, and the CI step
-       ``equivalence``.
+     - Targets ``equivalence`` and ``equivalence-bad``, and the CI steps
+       ``equivalence`` and ``equivalence-bad``.
    * - B9
      - The layout picture drew every routing layer and hid the floorplan.
      - fixed
