@@ -12,8 +12,15 @@
 `define KAMET_SRAM_CLOCK_GATES 0
 `endif
 
+// CPort count of the build, 6 to 20. The 20-CPort block (releases 1.0 to
+// 2.2) builds the default, and the 16-CPort derivative (release 3.0)
+// defines 16.
+`ifndef KAMET_NUM_CPORTS
+`define KAMET_NUM_CPORTS 20
+`endif
+
 module kamet_ntl #(
-  parameter int NUM_CPORTS     = 20,
+  parameter int NUM_CPORTS     = `KAMET_NUM_CPORTS,
   parameter int CORE_PERIOD_PS = `KAMET_CORE_PERIOD_PS,
   parameter bit SRAM_CLOCK_GATES = `KAMET_SRAM_CLOCK_GATES
 ) (
