@@ -9,13 +9,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-# Speed grade: 1180 builds releases 1.0 and 1.1 under build/, and 1300
-# builds release 2.0 from the release 1.1 sources under build/grade1300
-# (flow/grade.mk). The constraints read the grade from the environment.
+# Grade: 1180 builds releases 1.0 and 1.1 under build/, and every other
+# grade of the grade table (constraints/kamet_ntl_grade.sdc) builds from the
+# release 1.1 sources under build/gradeGRADE (flow/grade.mk): 1300 release
+# 2.0, 1300_lp release 2.1, 1300_spare release 2.2 and c16 release 3.0, the
+# 16-CPort derivative. The constraints and the flow settings read the grade
+# from the environment.
 GRADE ?= 1180
 export KAMET_GRADE := $(GRADE)
+include flow/grade_table.mk
 GRADE_BUILD := $(CURDIR)/build$(if $(filter-out 1180,$(GRADE)),/grade$(GRADE))
-GRADE_PERIOD := $(shell sed -n 's/^ *$(GRADE) {core_period \([0-9.]*\) .*/\1/p' constraints/kamet_ntl_grade.sdc)
 
 BUILD   := $(GRADE_BUILD)/flow
 SIGNOFF_NAME := kamet_ntl$(if $(filter-out 1180,$(GRADE)),_$(GRADE))
@@ -28,14 +31,14 @@ TOP       := kamet_ntl
 SOURCE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(SOURCE_RTL_FILES)
 
-# Release 2.0 builds the release 1.1 sources, as the ECO 1 copy lays them
-# out, with the grade's core period defined for the lane restart gap.
-# Release 2.1 (GRADE=1300_lp) builds them at that period with a clock gate
-# for each SRAM, and release 2.2 (GRADE=1300_spare) the same with spare
-# cells in the layout.
+# Every grade but 1180 builds the release 1.1 sources, as the ECO 1 copy
+# lays them out, with defines from the grade table: the core period (for
+# the lane restart gap), the SRAM clock gates where the grade has them, and
+# the CPort count where it is not the RTL's default of 20. Releases 2.0 to
+# 2.2 thus build as they did before the table gave the CPort count.
 ifneq ($(GRADE),1180)
 RTL_FILES := $(addprefix build/eco1/source/,$(SOURCE_RTL_FILES))
-GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)$(if $(filter %_lp %_spare,$(GRADE)), KAMET_SRAM_CLOCK_GATES=1)
+GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)$(if $(filter 1,$(GRADE_SRAM_GATES)), KAMET_SRAM_CLOCK_GATES=1)$(if $(filter-out 20,$(GRADE_CPORTS)), KAMET_NUM_CPORTS=$(GRADE_CPORTS))
 endif
 
 FLOW_SDC  ?= $(CURDIR)/constraints/kamet_ntl_flow.sdc
@@ -201,7 +204,8 @@ place-check: place
 FLOORPLAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-CHECK_FLOORPLAN = CHECK_LEFS="$(FLOORPLAN_LEFS)" CHECK_NETLIST=$(RESULTS)/1_2_yosys.v $(PNR_RUN) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = CHECK_LEFS="$(FLOORPLAN_LEFS)" CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_UTILIZATION=$(GRADE_UTILIZATION) \
+  $(PNR_RUN) scripts/check_floorplan.tcl
 
 check-floorplan:
 	CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN) 2>&1 | tee $(LOGS)/check_floorplan.log

@@ -31,7 +31,6 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/post_macro_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export CORE_UTILIZATION_TARGET = 63
 export CORE_ASPECT             = 4
 export CORE_MARGIN_UM          = 2.16
 export CENTRE_WIDTH_UM         = 65
@@ -83,14 +82,9 @@ export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
 
-# Settings of the 1.30 GHz grade, which the constraints read as KAMET_GRADE,
-# of its power recovery (release 2.1) and of its spare cells (release 2.2)
-ifneq ($(filter 1300 1300_lp 1300_spare,$(KAMET_GRADE)),)
-include $(FLOW_DIR)/config_1300.mk
-endif
-ifneq ($(filter 1300_lp 1300_spare,$(KAMET_GRADE)),)
-include $(FLOW_DIR)/config_1300_lp.mk
-endif
-ifeq ($(KAMET_GRADE),1300_spare)
-include $(FLOW_DIR)/config_1300_spare.mk
-endif
+# Settings of the grade, which the constraints read as KAMET_GRADE: its
+# settings files in the order that the grade table gives, and its outline
+include $(FLOW_DIR)/grade_table.mk
+include $(foreach settings,$(GRADE_SETTINGS),$(FLOW_DIR)/config_$(settings).mk)
+export CORE_UTILIZATION_TARGET = $(GRADE_UTILIZATION)
+export FROZEN_OUTLINE          = $(GRADE_OUTLINE)

@@ -3,16 +3,17 @@
 
 # Spare cells
 # Islands of 16 cells are made after global placement, ahead of the scan
-# chains (flow/spare_cells.tcl). 39 islands hold 624 cells, 1% of release
-# 2.1's 62,531 placed cells: one in each of the five fences, with its flops
-# on the fence's clock, 28 where the function cells of the middle band and
-# the centre are densest, and 6 more where those cells lie farthest from an
-# island. Without the 6, a cell there lay up to 42.6 um from an island at
-# global placement, and with them 25.5 um.
+# chains (flow/spare_cells.tcl). The grade table gives the island count:
+# one in each of the five fences, with its flops on the fence's clock, the
+# cover islands where the function cells lie farthest from an island, and
+# the rest where the function cells of the middle band and the centre are
+# densest. Release 2.2 has 39 islands of 624 cells, 1% of release 2.1's
+# 62,531 placed cells, 6 of them cover islands. Without the 6, a cell lay up
+# to 42.6 um from an island at global placement, and with them 25.5 um.
 export SPARE_CELLS          = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_place.tcl
-export SPARE_ISLANDS        = 39
-export SPARE_COVER_ISLANDS  = 6
+export SPARE_ISLANDS        = $(GRADE_SPARE_ISLANDS)
+export SPARE_COVER_ISLANDS  = $(GRADE_SPARE_COVER_ISLANDS)
 export SPARE_FENCE_CLEARANCE_UM = 2
 # Islands in the middle band keep the SRAM rows' halo from the SRAMs
 export SPARE_BAND_MARGIN_UM = 1.0

@@ -2,8 +2,9 @@
 
 # Sources of the grade
 # The grade builds the release 1.1 copy that the ECO 1 rules lay out under
-# build/eco1/source. Its design description names that copy, the grade's
-# core period and the define that gives it to the RTL.
+# build/eco1/source. Its design description names that copy and the
+# defines of the grade table's entries: the core period, the SRAM clock
+# gates where the grade has them, and the CPort count where it is not 20.
 # Release 2.1's grade (flow/lp.mk) builds the same copy with the SRAM clock
 # gates defined as well.
 GRADE_2_0    := 1300
@@ -16,15 +17,16 @@ $(NETLIST): $(ECO1_STAMP)
 place-check: $(GRADE_DESIGN)
 endif
 
-$(CURDIR)/build/grade%/design.json: $(ECO1_DESIGN) constraints/kamet_ntl_grade.sdc
+$(CURDIR)/build/grade%/design.json: $(ECO1_DESIGN) constraints/kamet_ntl_grade.sdc scripts/grade_table.py
 	mkdir -p $(dir $@)
-	period=$$(sed -n 's/^ *$* {core_period \([0-9.]*\) .*/\1/p' constraints/kamet_ntl_grade.sdc); \
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); period = float(sys.argv[3]); \
+	python3 -c 'import json, sys; sys.path.insert(0, "scripts"); import grade_table; \
+	  entry = grade_table.table()[sys.argv[3]]; d = json.load(open(sys.argv[1])); period = float(entry["core_period"]); \
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; \
 	  core["period_ns"] = core["target_ns"] = round(period / 1000, 4); \
 	  d["defines"] = {"KAMET_CORE_PERIOD_PS": str(int(period))}; \
-	  d["defines"].update({"KAMET_SRAM_CLOCK_GATES": "1"} if sys.argv[4].endswith(("_lp", "_spare")) else {}); \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $$period $*
+	  d["defines"].update({"KAMET_SRAM_CLOCK_GATES": "1"} if entry["sram_gates"] == "1" else {}); \
+	  d["defines"].update({"KAMET_NUM_CPORTS": entry["cports"]} if entry["cports"] != "20" else {}); \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $*
 
 # The design description of the grade given, or of release 2.0's
 .PHONY: grade-source

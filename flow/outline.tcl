@@ -41,13 +41,21 @@ set solved_height [expr {$rows * $row_height}]
 set solved_width [expr {$site_width * round($core_area / $solved_height / $site_width)}]
 puts [format "Outline: the netlist alone would give a core of %.3f x %.3f um" $solved_width $solved_height]
 
-# Keep the outline frozen at RTL freeze
-# The rule above solved it from the netlist of the freeze (8,176.2 um2 of
-# cells and 28,089.6 um2 of macros at 63%), and now only reports how far a
-# later netlist would move it. The core is 9,056 sites (489.024 um) wide.
-set rows 436
+# Keep a frozen outline
+# A grade whose table entry holds the frozen core (rows and sites) is laid
+# out in it, and the rule above then only reports how far its netlist would
+# move it. The 20-CPort block was solved from the netlist of its RTL freeze
+# (8,176.2 um2 of cells and 28,089.6 um2 of macros at 63%) and frozen at 436
+# rows of 9,056 sites. A grade without a frozen core takes the solved one.
+if {[info exists ::env(FROZEN_OUTLINE)] && [llength $::env(FROZEN_OUTLINE)] == 2} {
+    lassign $::env(FROZEN_OUTLINE) rows sites
+    puts "Outline: frozen at $rows rows of $sites sites"
+} else {
+    set sites [expr {round($solved_width / $site_width)}]
+    puts "Outline: solved from the netlist, $rows rows of $sites sites"
+}
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * 9056}]
+set core_width [expr {$site_width * $sites}]
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

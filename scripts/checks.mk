@@ -60,7 +60,8 @@ FINAL_STAGE ?= 6_final
 FINAL_NETLIST := $(CHECKS)/netlist/$(FINAL_STAGE).v
 CELL_MODELS := $(CHECKS)/cells/cells.f
 BENCH_RTL := $(abspath tb/fakeram_256x64.sv $(RTL_FILES))
-SIM_SIZE = $(if $(NUM_CPORTS),$(SIM_PARAMETER)NUM_CPORTS=$(NUM_CPORTS))
+SIM_CPORTS = $(or $(NUM_CPORTS),$(filter-out 20,$(GRADE_CPORTS)))
+SIM_SIZE = $(if $(SIM_CPORTS),$(SIM_PARAMETER)NUM_CPORTS=$(SIM_CPORTS))
 
 $(CELL_MODELS): scripts/kit_cell_models.sh
 	scripts/kit_cell_models.sh $(PLATFORM_DIR)/verilog/stdcell $(dir $@)
@@ -137,26 +138,27 @@ cell-share: $(RESULTS)/$(FINAL_STAGE).odb $(RESULTS)/2_1_floorplan.odb
 	CHECK_ODB=$(RESULTS)/$(FINAL_STAGE).odb CHECK_SLVT_LIMIT=32 CHECK_PENDING=$(PENDING_DIR)/cell_share.txt \
 	  $(PNR_RUN) scripts/cell_share.tcl 2>&1 | tee $(CHECKS)/cell_share.log
 
-# Spare cell islands of the final layout against the spare settings of
-# release 2.2
+# Spare cell islands of the final layout against the spare settings and the
+# grade's island count
 SPARE_SETTINGS := $(CURDIR)/flow/config_1300_spare.mk
+SPARE_CHECK_ENV = CHECK_SETTINGS=$(SPARE_SETTINGS) CHECK_SPARE_ISLANDS=$(GRADE_SPARE_ISLANDS)
 
 .PHONY: spare-cells spare-cells-bad
 spare-cells: $(RESULTS)/$(FINAL_STAGE).odb $(SPARE_SETTINGS)
 	mkdir -p $(PENDING_DIR)
 	rm -f $(PENDING_DIR)/spare_cells.txt
-	CHECK_ODB=$< CHECK_SETTINGS=$(SPARE_SETTINGS) CHECK_PENDING=$(PENDING_DIR)/spare_cells.txt \
+	CHECK_ODB=$< $(SPARE_CHECK_ENV) CHECK_PENDING=$(PENDING_DIR)/spare_cells.txt \
 	  $(PNR_RUN) scripts/spare_cells.tcl 2>&1 | tee $(CHECKS)/spare_cells.log
 
 # The check must fail on islands with a flop taken out and a gate input on a
 # function net, and on a layout without spares
 spare-cells-bad: $(RESULTS)/$(FINAL_STAGE).odb $(SPARE_SETTINGS)
 	mkdir -p $(CHECKS)
-	! CHECK_ODB=$< CHECK_SETTINGS=$(SPARE_SETTINGS) CHECK_EDIT=$(CURDIR)/tests/cases/spare_island_broken.tcl \
+	! CHECK_ODB=$< $(SPARE_CHECK_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/spare_island_broken.tcl \
 	  $(PNR_RUN) scripts/spare_cells.tcl > $(CHECKS)/spare_cells_bad.log 2>&1
 	grep -E "FAIL island spare_[0-9]+ \(fence_u_capture1\) is incomplete: .*flop 1 of 2" $(CHECKS)/spare_cells_bad.log
 	grep -F "FAIL unused spares with an input off the tie nets: 1" $(CHECKS)/spare_cells_bad.log
-	! CHECK_ODB=$< CHECK_SETTINGS=$(SPARE_SETTINGS) CHECK_EDIT=$(CURDIR)/tests/cases/spare_cells_removed.tcl \
+	! CHECK_ODB=$< $(SPARE_CHECK_ENV) CHECK_EDIT=$(CURDIR)/tests/cases/spare_cells_removed.tcl \
 	  $(PNR_RUN) scripts/spare_cells.tcl > $(CHECKS)/spare_cells_removed.log 2>&1
 	grep -F "FAIL no spare cells" $(CHECKS)/spare_cells_removed.log
 	@echo "$@: the check failed on tests/cases/spare_island_broken.tcl and tests/cases/spare_cells_removed.tcl, as it must"
@@ -182,7 +184,8 @@ cell-share-bad: $(RESULTS)/$(FINAL_STAGE).odb
 
 # Every check of the routed design, for sign-off. All of them run, and each
 # miss leaves its row in $(CHECKS)/pending_rows.txt.
-ROUTED_CHECKS := rx-spread tx-skew clock-insertion cell-share reset-x scan-shift$(if $(filter 1300_spare,$(GRADE)), spare-cells)
+GRADE_HAS_SPARES := $(filter-out 0,$(GRADE_SPARE_ISLANDS))
+ROUTED_CHECKS := rx-spread tx-skew clock-insertion cell-share reset-x scan-shift$(if $(GRADE_HAS_SPARES), spare-cells)
 .PHONY: own-checks checks-bad
 own-checks:
 	@mkdir -p $(PENDING_DIR)
@@ -203,7 +206,7 @@ own-checks:
 	exit $$status
 
 checks-bad: rx-spread-bad tx-skew-bad clock-insertion-bad cell-share-bad reset-x-bad scan-shift-bad equivalence-bad \
-  $(if $(filter 1300_spare,$(GRADE)),spare-cells-bad)
+  $(if $(GRADE_HAS_SPARES),spare-cells-bad)
 
 # Continuous integration proves the last netlist of its flow
 ci: equivalence equivalence-bad

@@ -75,7 +75,13 @@ if {[llength $pairs] % 2} {
 foreach {instance clock} $pairs {
     dict set fence_clocks fence_$instance $clock
 }
-set island_count [setting SPARE_ISLANDS]
+# Take the island count from the grade table, as the build passes it
+set island_count ""
+if {![info exists ::env(CHECK_SPARE_ISLANDS)] || ![string is integer -strict $::env(CHECK_SPARE_ISLANDS)]} {
+    fail "no island count of the grade to check against (CHECK_SPARE_ISLANDS)"
+} else {
+    set island_count $::env(CHECK_SPARE_ISLANDS)
+}
 set core_clock [setting SPARE_CLOCK]
 if {$island_size == 0 || $island_count eq "" || $core_clock eq ""} {
     finish
