@@ -12,17 +12,94 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# The M9 pairs repeat every 10.588 um, a quarter of the SRAM column pitch,
-# so that a VSS and a VDD strap cross the rails of every pin channel
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.588 -offset 10.0
+# Find the SRAM rows, columns and pin channels
+source [file join [file dirname [info script]] centre.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+lassign [centre_box] centre_llx centre_urx band_lly band_ury
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [[$inst getBBox] yMin] > [$core yMin]} {
+        lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+}
+set columns [lsort -integer -index 0 $columns]
+set gaps {}
+for {set k 1} {$k < [llength $columns]} {incr k} {
+    lappend gaps [list [lindex $columns [expr {$k - 1}] 1] [lindex $columns $k 0]]
+}
+set centre_gap [lindex [lsort -integer -decreasing -index 2 [lmap gap $gaps {list {*}$gap [expr {[lindex $gap 1] - [lindex $gap 0]}]}]] 0]
+set channels {}
+set channel_dbu ""
+foreach gap $gaps {
+    lassign $gap left right
+    if {$right > $left && $left != [lindex $centre_gap 0]} {
+        lappend channels [list [expr {($left - [$core xMin]) / double($dbu)}] [expr {($right - [$core xMin]) / double($dbu)}]]
+        set channel_dbu [expr {$channel_dbu eq "" ? $right - $left : min($channel_dbu, $right - $left)}]
+    }
+}
+set sram_dbu [expr {[lindex $columns 0 1] - [lindex $columns 0 0]}]
+set channel_width [expr {$channel_dbu / double($dbu)}]
+
+# Space the M9 pairs at a quarter of the column pair pitch, so that every
+# pin channel of a half sees them at the same place. The offset is the first
+# from 10.0 um, the 20-CPort grid's, at which a whole VSS and VDD pair lies
+# in every pin channel with 0.2 um to spare, so that the rails of every
+# channel reach a strap of each net.
+set pair_width 4.8
+set m9_pitch [expr {round(1000.0 * (2 * $sram_dbu + $channel_dbu) / $dbu / 4.0) / 1000.0}]
+set m9_offset ""
+for {set step 0} {$step < round(1000 * $m9_pitch)} {incr step} {
+    set offset [expr {fmod(10.0 + $step / 1000.0, $m9_pitch)}]
+    set crossed 1
+    foreach channel $channels {
+        lassign $channel channel_min channel_max
+        set first [expr {ceil(($channel_min + 0.2 - $offset) / $m9_pitch)}]
+        if {$offset + $first * $m9_pitch + $pair_width > $channel_max - 0.2} {
+            set crossed 0
+            break
+        }
+    }
+    if {$crossed} {
+        set m9_offset [expr {round(1000 * $offset) / 1000.0}]
+        break
+    }
+}
+if {$m9_offset eq ""} {
+    utl::error FLW 941 "No M9 offset puts a strap pair in each of [llength $channels] pin channels"
+}
+puts [format "Grid: M9 pairs every %.3f um from %.3f um, across %d pin channels of %.3f um or more" \
+    $m9_pitch $m9_offset [llength $channels] $channel_width]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
 
 # M8 ties the M9 straps together in the middle band only. Over the SRAM
 # rows it would cut the SRAM stacks off, and in the pin channels it would
-# hide the rails beneath it from the M9 stacks.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 47.2 -number_of_straps 2
+# hide the rails beneath it from the M9 stacks. The pairs keep the
+# 20-CPort grid's distances from the rows, 5.2 um above the south row and
+# 2.12 um below the north one, and a band too short for two pairs gets one.
+set m8_first [expr {$band_lly - $core_lly + 5.2}]
+set m8_last [expr {$band_ury - $core_lly - 2.12 - $pair_width}]
+if {$m8_last < $m8_first} {
+    utl::error FLW 942 [format "The middle band of %.3f um holds no M8 pair" [expr {$band_ury - $band_lly}]]
+}
+set m8_pitch [expr {round(1000 * ($m8_last - $m8_first)) / 1000.0}]
+set m8_offset [expr {round(1000 * $m8_first) / 1000.0}]
+if {$m8_pitch < 2 * $pair_width} {
+    set m8_count 1
+    set m8_offset [expr {round(1000 * ($m8_first + $m8_last) / 2.0) / 1000.0}]
+    set m8_pitch $pair_width
+} else {
+    set m8_count 2
+}
+puts [format "Grid: %d M8 pairs from %.3f um at %.3f um pitch in a band of %.3f um" \
+    $m8_count $m8_offset $m8_pitch [expr {$band_ury - $band_lly}]]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_pitch -offset $m8_offset -number_of_straps $m8_count
 
-# Feed the rails under M8 from M5 collectors halfway between the M9 pairs
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.588 -offset 16.798
+# Feed the rails under M8 from M5 collectors between the M9 pairs, where
+# the 20-CPort grid has them
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m9_pitch -offset [expr {$m9_offset + 6.798}]
 
 # Stack the rails up to every M9 strap of their net. The cut pitches keep
 # the V6 and V8 arrays at the spacing that the design rules ask for, and
