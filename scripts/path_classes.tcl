@@ -38,8 +38,10 @@ set classes {
     credit_unit   {^u_tx_path\.u_credit\.}
     configuration {^u_(config|reg_port)\.}
     scan_enable   {^scan_en$}
+    scan_port     {^scan_(in|out)\[}
     transmit_lane {^(tx[01]_|u_lane_transmit\.)}
     receive_lane  {^(rx[01]_|u_capture[01]\.)}
+    spare         {^spare_[0-9]+_}
 }
 proc path_class {start end start_clock end_clock} {
     global classes
