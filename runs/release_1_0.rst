@@ -195,3 +195,14 @@ outside the sign-off, with its figures: the 7 gcell edges over reserve
 at global route, the clk_core skew margin, the SRAM's typical-only
 timing view, the clock trunk's width, the DRC deck's sampled windows and
 the parts of the lane protocol that no model covers.
+
+Later rebuilds
+--------------
+
+The lost-symbol case runs of the second bench were written after this
+release (``runs/lane_loss_cases.rst``). Release 1.0 fails three of them
+(``loss_lane0_second``, ``cut_one_lane`` and ``cut_both_lanes``), and
+``tb/pending`` lists them as its misses. Every later rebuild of release
+1.0 therefore ends SIGNOFF OPEN on coverage and mutants, as in the
+release runs of releases 1.1 to 2.2. Only a new release of its RTL, or
+ECO 1, removes them.

@@ -113,3 +113,47 @@ What was not run
   ``runs/release_1_1.rst`` and ``runs/release_2_0.rst``.
 - The protocol models (``make model``) were not run again; the RTL
   outside the bank rows is release 2.0's.
+
+Figures against the targets
+---------------------------
+
+Until release 2.2 took its place, the README gave release 2.1's figures
+from this release run against the targets of its specification. Slow
+corner with 5% OCV unless stated:
+
+=================================  ======================  ======================
+target                             limit                   release 2.1
+=================================  ======================  ======================
+sign-off                           SIGNOFF PASS            PASS
+clk_core period                    769 ps                  769 ps
+setup, func                        0 ps or more            24.7 ps (TT)
+setup, scan_shift                  0 ps or more            331.3 ps
+hold, func / scan_shift            0 ps or more, SS to FF  8.9 ps (FF)
+receive spread, lane 0 / lane 1    60 ps                   31.0 / 22.7 ps
+transmit skew at the pins          70 ps                   30.1 / 31.0 ps
+insertion, every clock             380 ps                  256.8 ps (clk_core,
+                                                           SRAM pins counted),
+                                                           113.1 ps at most
+                                                           elsewhere
+clk_core skew                      60 ps                   49.1 ps
+SLVT share of cells                32%                     6.9%
+static IR drop, worse rail         3% per rail             1.36%
+utilization, final layout          none                    67.3%
+die width / height                 493.34 to 493.35 /      493.344 / 122.04 um
+                                   122.03 to 122.05 um
+ports, pins, pin order, outline    the release before's    unchanged against 2.0
+                                                           (frozen)
+gcell edges over the reserve       none                    0
+segment_cycles                     34 cycles               32
+tx_lane_busy_pct                   95%                     100
+credit_return_cycles               8 cycles                7
+coverage, lines / branches         90%                     99.8% / 99.8%
+mutants, all / control             85% / 70%               30 of 30 / 20 of 20
+placed cells (fill, taps aside)    about 62,000 planned    62,531
+power at the workload, sign-off    150 mW                  122.3 mW
+figure with the IR allowance
+power without the IR allowance     none                    33.9 mW
+=================================  ======================  ======================
+
+Release 2.1 stays signed off, and release 2.2 takes its place in new
+chips with the same function, clock, outline, pins and pin order.

@@ -104,3 +104,42 @@ for each corner (each corner's view in a session of its own), netlist,
 both mode SDCs and the lane reports, and read each back; the slow view
 gives clk_core a clock-to-output of 467.1 ps over 88 outputs, the fast
 view 273.3 ps.
+
+Spare cells
+-----------
+
+The flow adds 624 spare cells in 39 islands of 16 after global
+placement. One island stands inside each of the 5 fences with its flops
+on the fence's clock, and 34 stand where the function cells are
+densest. Spare flops are scan flops on their domain's clock tree and
+chains. The spare check of the sign-off build (``make GRADE=1300_spare
+spare-cells``, ``runs/spare_cells.rst``) gave:
+
+======================================  ==============================================
+figure                                  value
+======================================  ==============================================
+spare cells                             624 in 39 islands, 75.6 um2, 0.98% of the
+                                        placed cells
+kinds in each island                    2 INVx2, 2 BUFx2, 1 HB1xp67, 2 NAND2x1,
+                                        2 NOR2x1, 1 AOI22x1, 1 OAI22x1, 1 XOR2x2,
+                                        2 SDFHx1, 1 TIEHIx1, 1 TIELOx1 (RVT)
+islands in fences                       5, one in each, flops on rx_fclk0, rx_fclk1,
+                                        tx_clk (2) and hk_clk
+farthest function cell from an island   35.8 um in the middle band and centre (aim
+                                        30 um), 73.7 um in the pin channels, 17.7 to
+                                        23.6 um inside the fences
+rehearsal change                        20 spare gates, 2 spare flops and 3 spare
+                                        buffers, with 0 cells added, removed, moved or
+                                        resized and 56 nets rerouted on M1 to M7
+                                        (SIGNOFF PASS, setup +1.8 ps at SS)
+======================================  ==============================================
+
+Commits after the release
+-------------------------
+
+The commits from d609e23 to 9fd0a26 change documents, run records, CI,
+the equivalence runner's rerun of a proof without an answer, the
+``equivalence-bad`` target and the rehearsal's CI target
+(``runs/proofs_and_ci.rst``). None of them changes the sources,
+constraints or flow settings of a release, or a step of its layout
+flow.
