@@ -223,9 +223,16 @@ check-place-bad: $(RESULTS)/3_place.odb
 	@echo "check-place-bad: the placed checks failed on the bad constraints, as they must"
 
 # Pin order for the neighbouring partitions, from the placed layout
+# The 20-CPort block has one pin order for all its releases, and a grade
+# with another CPort count has a page of its own.
+PINS_SIZE := $(if $(filter-out 20,$(GRADE_CPORTS)),$(GRADE_CPORTS)-CPort derivative)
+PINS_ENV = PINS_DOC=doc/pins$(if $(PINS_SIZE),_c$(GRADE_CPORTS)).rst PINS_TITLE="Pin order$(if $(PINS_SIZE),$(comma) $(PINS_SIZE))" \
+  PINS_COMMAND="make$(if $(PINS_SIZE), GRADE=$(GRADE)) pins-doc"
+comma := ,
+
 .PHONY: pins-doc
 pins-doc: $(PLACED_DEF)
-	PINS_LEFS="$(FLOORPLAN_LEFS)" PINS_DEF=$(PLACED_DEF) PINS_DOC=doc/pins.rst $(PNR_RUN) scripts/write_pins.tcl
+	PINS_LEFS="$(FLOORPLAN_LEFS)" PINS_DEF=$(PLACED_DEF) $(PINS_ENV) $(PNR_RUN) scripts/write_pins.tcl
 
 # The check must fail on a floorplan with a turned macro and settings that
 # route signals on M8

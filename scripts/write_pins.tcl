@@ -84,11 +84,13 @@ proc table {rows along} {
 }
 
 # Write the document
-set text [subst {Pin order
-=========
+set title $::env(PINS_TITLE)
+set rule [string repeat = [string length $title]]
+set text [subst {$title
+$rule
 
 .. This page is written by scripts/write_pins.tcl from the placed layout
-   (make pins-doc). Edit the pin plan in flow/pins.tcl, not this page.
+   ($::env(PINS_COMMAND)). Edit the pin plan in flow/pins.tcl, not this page.
 
 Kamet-NTL is a strip of [um [$die dx]] x [um [$die dy]] um with its pins on
 three edges. The UTP interface faces the UTP engine on the north edge, the
