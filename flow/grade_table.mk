@@ -3,7 +3,9 @@
 # entry that the table lacks stops make.
 
 GRADE_TABLE_READER := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts/grade_table.py)
-grade_entry = $(shell python3 $(GRADE_TABLE_READER) $(1) $(2) || echo GRADE_TABLE_FAILED)
+# The guard keeps a dump of every variable, as the flow makes, from calling
+# the reader without arguments
+grade_entry = $(if $(2),$(shell python3 $(GRADE_TABLE_READER) $(1) $(2) || echo GRADE_TABLE_FAILED))
 
 GRADE_NAME                := $(or $(KAMET_GRADE),1180)
 GRADE_PERIOD              := $(call grade_entry,$(GRADE_NAME),core_period)
