@@ -6,6 +6,8 @@ Kamet-NTL (``kamet_ntl``) is delivered as a routed hard block of
 the data-link partition to the south. It is built with ``NUM_CPORTS`` =
 20, so ``utp_tx_room`` is 20 bits wide. The port and register behaviour
 that you integrate against is defined in the interface specification.
+A chip with 16 CPorts takes the derivative, release 3.0, which has an
+outline and pins of its own (section 16-CPort derivative).
 This page covers what the chip must provide around the block, what it
 gets with the hand-off, and what was not checked.
 
@@ -510,6 +512,53 @@ clock-to-output, tx_clk              154.6 ps at SS, 112.0 ps at TT, 87.5 ps at 
 clock-to-output, hk_clk              215.5 ps at SS, 146.0 ps at TT, 107.8 ps at FF
 lane reports                         all four present and passing
 ===================================  ============================================================
+
+16-CPort derivative
+-------------------
+
+Release 3.0 is release 2.2 built with ``NUM_CPORTS`` = 16 and 32 SRAMs,
+for a chip that needs 16 CPorts. Its clocks, resets, port budgets,
+engine obligations and register programming are those of the sections
+above. Its outline, pins and supply straps are its own, and it has no
+hand-off views yet.
+
+The outline was solved from the derivative's first netlist (floorplan
+run of 2026-12-24): a die of 444.582 x 111.240 um around a core of
+440.262 x 106.920 um. It is not frozen. The flow solves it again from
+each netlist until the first full pass has been routed, so plan the
+chip with these figures but expect them to move until then. The
+specification gives the derivation (section 16-CPort derivative
+(release 3.0)).
+
+The pins stand on the same edges and in the same groups as those of
+the 20-CPort block:
+
+=====  ==========================================================  ====
+edge   ports                                                       pins
+=====  ==========================================================  ====
+north  ``utp_*``, clk_core, rst_core_n, over the centre            170
+south  receive and transmit lanes, lane clocks and resets, under   80
+       the centre
+west   ``reg_*``, hk_clk, rst_hk_n, ``scan_*``                     104
+total                                                              354
+=====  ==========================================================  ====
+
+The positions are in the derivative's pin order document,
+`Pin order, 16-CPort derivative <pins_c16.rst>`_, which ``make GRADE=c16
+pins-doc`` writes from the placed layout. Order the engine's and the
+data-link partition's pins from it, not from the 20-CPort page.
+
+At the ports, ``utp_tx_room`` is ``utp_tx_room[15:0]``, and every other
+port keeps its width. The CPort tags stay 5 bits wide, but tags 16 to 31
+are errors, so the engine must not send words for CPorts 16 to 19.
+Software finds 16 in INFO bits 4:0, and the registers of CPorts 16 to 19
+(0x140 to 0x14F) read 0. The interface specification lists every
+difference in section 16-CPort derivative.
+
+The M9 supply straps of the derivative repeat every 11.722 um, not every
+10.588 um, so the strap table of section Power does not apply to it. No
+measured figure on this page is the derivative's. Its layout figures are
+in the run record "16-CPort derivative, first full pass".
 
 Runs
 ----

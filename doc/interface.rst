@@ -7,7 +7,9 @@ partition. This document gives what is seen at every port and register.
 You can verify the block from it alone.
 
 The CPort count is the parameter ``NUM_CPORTS`` (default 20, range 6 to
-20). Where a table says N, read ``NUM_CPORTS``.
+20). Where a table says N, read ``NUM_CPORTS``. Releases 1.0 to 2.2 are
+built with 20 CPorts, and the derivative, release 3.0, with 16 (see
+`16-CPort derivative`_).
 
 The core clock period in ps is the parameter ``CORE_PERIOD_PS``, whose
 default is the define ``KAMET_CORE_PERIOD_PS`` or else 847. Releases 1.0
@@ -55,7 +57,7 @@ port                direction  width  function
 utp_tx_valid        in         1      a word is offered
 utp_tx_ready        out        1      the word is accepted in a cycle with valid
 utp_tx_data         in         64     message bytes, byte 0 in bits 7:0
-utp_tx_cport        in         5      CPort of the word
+utp_tx_cport        in         5      CPort of the word, below N
 utp_tx_last         in         1      last word of the message
 utp_tx_bytes        in         3      valid bytes of a last word, minus one
 utp_tx_room         out        N      bit k: CPort k takes a full segment now
@@ -358,7 +360,7 @@ word. The segment is accepted for CPort d (its destination CPort) when
 all of these hold:
 
 - its destination device ID equals the DEVICE register,
-- d is below N and CPort d is connected,
+- d is below ``NUM_CPORTS`` and CPort d is connected,
 - its source device ID and source CPort equal CPort d's peer device and
   peer CPort,
 - B lies from 1 to 256,
@@ -370,7 +372,8 @@ that arrives before the open segment's last payload word cuts the open
 segment short: it is dropped, and the start word opens the next one. A
 data word outside a segment is discarded. A credit word is applied when
 its destination device ID equals DEVICE, its destination CPort is below
-N and connected, and its source device and CPort equal that CPort's peer;
+``NUM_CPORTS`` and connected, and its source device and CPort equal that
+CPort's peer;
 otherwise it is discarded and sets STATUS.rx_dropped.
 
 An accepted segment is written into the buffer as a descriptor word
@@ -702,8 +705,10 @@ disconnect takes effect. The engine must itself abandon a message of
 that CPort that it was receiving. Words that arrive for a disconnected CPort are accepted and
 discarded, and set STATUS.tx_dropped. A message whose first word was
 discarded is discarded whole, even if the CPort connects before it ends.
-Words with a CPort tag at or above N are accepted and discarded, and set
-STATUS.tag_error.
+Words with a CPort tag at or above ``NUM_CPORTS`` (20, or 16 in the
+derivative) are accepted and discarded, and set STATUS.tag_error. The tag
+is 5 bits wide in every build, so tags 20 to 31 are errors in the
+20-CPort block and tags 16 to 31 in the derivative.
 
 Register access during a disconnect: reads return the present state
 (CONFIG bit 25 shows a pending disconnect). Writes of CONFIG and CREDIT
@@ -791,9 +796,12 @@ goes on until that domain, too, has been flushed.
 Registers
 ---------
 
-Addresses are word addresses on ``reg_addr``. An address that the table
-does not list reads 0 and ignores writes, and so do the CPort registers
-of a CPort at or above N.
+Addresses are word addresses on ``reg_addr``. CPort k's registers lie at
+0x100 + 4k for k from 0 to ``NUM_CPORTS`` - 1, which is 0x100 to 0x14F
+in the 20-CPort block and 0x100 to 0x13F in the derivative. An address
+that the table does not list reads 0 and ignores writes, and so do the
+CPort registers of a CPort at or above ``NUM_CPORTS``. Such a write is
+not refused, so it leaves STATUS.refused as it was.
 
 ===============  ==========  ======  =========================================
 address          name        access  fields
@@ -828,6 +836,40 @@ pending, is refused: it changes nothing and sets STATUS.refused. A
 CONFIG write with bit 24 clear to a disconnected CPort sets its peer
 device, peer CPort and class and leaves it disconnected.
 
+16-CPort derivative
+-------------------
+
+Release 3.0 is release 2.2 built with ``NUM_CPORTS`` = 16. Its link
+format, credit rules, timing rules and register fields are those of
+release 2.2 at the 769 ps core clock, and every rule above holds with N
+read as 16. What you see differently at the ports and registers is
+listed below.
+
+===============================  ======================  ======================
+item                             release 2.2             release 3.0
+===============================  ======================  ======================
+``NUM_CPORTS``                   20                      16
+``utp_tx_room``                  20 bits                 16 bits
+``utp_tx_cport`` tags that set   20 to 31                16 to 31
+STATUS.tag_error
+``utp_rx_cport``                 0 to 19                 0 to 15
+destination CPorts at which      20 to 31                16 to 31
+received segments and credit
+words are dropped
+INFO bits 4:0                    20 (0x14)               16 (0x10)
+INFO bits 15:8                   0x02                    0x02
+CPort registers                  0x100 to 0x14F          0x100 to 0x13F
+addresses 0x140 to 0x14F         CPorts 16 to 19         read 0, writes ignored
+===============================  ======================  ======================
+
+The CPort fields stay 5 bits wide, so the tags, the headers and the
+peer CPort of CONFIG bits 12:8 are coded as in the 20-CPort block. The
+peer CPort is not checked against ``NUM_CPORTS``, because the peer can
+be a 20-CPort block: a connection from CPort 3 of the derivative to
+CPort 18 of its peer is valid. Writes to the registers of CPorts 16 to
+19 change nothing and don't set STATUS.refused. Software can tell the
+derivative from the 20-CPort block by INFO bits 4:0.
+
 Revisions
 ---------
 
@@ -839,7 +881,9 @@ release 1.1, so it reads the same version, and software can't tell the
 two apart from INFO. Release 2.1 is release 2.0 with a clock gate for
 each SRAM, which opens only in the cycles in which the SRAM is accessed;
 nothing changes at the ports or in the registers, so it reads 0x02 as
-well.
+well. Release 2.2 adds spare cells for metal-only changes and reads 0x02
+too. Release 3.0 is release 2.2 with 16 CPorts (`16-CPort derivative`_).
+It reads 0x02 in bits 15:8 and 16 in bits 4:0.
 
 ========  ============  =================================================
 release   INFO 15:8     difference from the release before
@@ -852,6 +896,11 @@ release   INFO 15:8     difference from the release before
                         the core period (`Lane alignment`_)
 2.1       0x02          none at the ports: a clock gate for each SRAM
                         (power recovery)
+2.2       0x02          none at the ports: spare cells in the base layers
+3.0       0x02          ``NUM_CPORTS`` = 16: ``utp_tx_room`` is 16 bits,
+                        tags 16 to 31 are errors, INFO bits 4:0 read 16
+                        and the registers of CPorts 16 to 19 read 0
+                        (`16-CPort derivative`_)
 ========  ============  =================================================
 
 Earlier issues of this document had the error below. The RTL of every

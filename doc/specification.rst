@@ -18,7 +18,8 @@ the engine. The space that the engine frees goes back to the peer as
 end-to-end credit.
 
 The size is set by the parameter ``NUM_CPORTS`` (range 6 to 20), which is
-20 in this build.
+20 in releases 1.0 to 2.2. Release 3.0 is the same design with 16 CPorts
+(section 16-CPort derivative (release 3.0)).
 Each CPort has a 256x64 transmit queue and a 256x64 reassembly buffer,
 so the block contains 2 x ``NUM_CPORTS`` SRAM macros (fakeram_256x64),
 40 at 20 CPorts. The planned size at 20 CPorts, the top of the accepted
@@ -446,15 +447,19 @@ buffer sizes that is about 155 um2, under a quarter of the channel's
 Pins and fences
 ~~~~~~~~~~~~~~~
 
-=====  ========================================================  ================
-edge   ports                                                     pins (N = 20)
-=====  ========================================================  ================
-north  ``utp_tx_*``, ``utp_rx_*``, ``utp_link_reset_*``,         170
+=====  ========================================================  ==============  =====  =====
+edge   ports                                                     pins            N=20   N=16
+=====  ========================================================  ==============  =====  =====
+north  ``utp_tx_*``, ``utp_rx_*``, ``utp_link_reset_*``,         154 + N         174    170
        clk_core, rst_core_n (over the centre)
-south  ``rx0_*``, ``rx1_*``, ``tx0_*``, ``tx1_*``, lane clocks,  80
+south  ``rx0_*``, ``rx1_*``, ``tx0_*``, ``tx1_*``, lane clocks,  80              80     80
        lane resets (under the centre)
-west   ``reg_*``, hk_clk, rst_hk_n, ``scan_*``                   104
-=====  ========================================================  ================
+west   ``reg_*``, hk_clk, rst_hk_n, ``scan_*``                   104             104    104
+total                                                            338 + N         358    354
+=====  ========================================================  ==============  =====  =====
+
+Only ``utp_tx_room`` changes with N, so the north edge holds 154 + N
+pins.
 
 The four lane units are fenced against their pins on the south edge, so
 that placement cannot pull them inward toward the core. The register
@@ -860,6 +865,136 @@ M7, and the sign-off's ``frozen`` check finds the base layers, the clock
 tree, the pins and the outline unchanged. Its sign-off run ends SIGNOFF
 PASS, with setup +1.8 ps at SS behind the STATUS write strobe and hold
 14.0 ps at FF (``runs/spare_cells.rst``).
+
+16-CPort derivative (release 3.0)
+---------------------------------
+
+The chip plan of the requirements names 16 CPorts and 32 SRAM macros,
+while releases 1.0 to 2.2 were built at 20 CPorts, the top of the
+accepted range. Release 3.0 is the derivative for that plan. It has
+release 2.2's function, RTL and settings (clk_core at 769 ps, a clock
+gate on each SRAM, the merge's restart gap of 18 cycles and spare
+islands) with ``NUM_CPORTS`` = 16 and 32 SRAM macros, in an outline, pins
+and pin order of its own. The 20-CPort block stays release 2.2 and is
+not changed by the derivative.
+
+At the ports only the CPort count shows. ``utp_tx_room`` is 16 bits
+wide, CPort tags 16 to 31 are errors, INFO bits 4:0 read 16 and the
+registers of CPorts 16 to 19 read 0. The interface specification lists
+every difference in section 16-CPort derivative.
+
+Build
+~~~~~
+
+The derivative is the entry ``c16`` of the grade table
+(``constraints/kamet_ntl_grade.sdc``). It takes release 2.2's core
+period, crossing bound, scan port share, SRAM clock gates and flow
+settings, with 16 CPorts, 33 spare islands and no frozen outline yet.
+The make targets build it with ``GRADE=c16`` under ``build/gradec16``.
+Like releases 2.0 to 2.2, it is built from release 1.1's sources, here
+with the defines ``KAMET_CORE_PERIOD_PS`` = 769,
+``KAMET_SRAM_CLOCK_GATES`` = 1 and ``KAMET_NUM_CPORTS`` = 16. The top's
+``NUM_CPORTS`` takes its default from the last of these, so the RTL
+needs no change for the derivative.
+
+Its sign-off holds it to release 2.1's clocks, modes and port budgets
+and to the targets of section Sign-off targets, with two limits of its
+own. The block may hold at most 106,000 cells, twice the planned 53,000
+placed cells at 16 CPorts. Power at the workload must stay at or below
+120 mW with the IR allowance, which is release 2.1's 150 mW scaled by
+32 of 40 SRAMs. The allowance is then 32 x 2.21 = 70.7 mW.
+
+Outline at 16 CPorts
+~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section Outline, solved from the
+derivative's first netlist (floorplan run of 2026-12-24,
+``build/gradec16``). The die is four times as wide as tall, with
+release 1.0's margin of 2.16 um around the core. The core height is
+rounded to a row count of 4 modulo 8, which puts the macro pins on M4
+tracks with the SRAMs flush with either core edge.
+
+=====================  ==============================================  =========================
+quantity               rule                                            value
+=====================  ==============================================  =========================
+standard cells         first netlist                                   7,185.0 um2
+SRAMs                  32 x 702.24 um2                                 22,471.7 um2
+core area              29,656.7 um2 at 63%                             47,074 um2
+core height            W x H = 47,074 um2 and W + 4.32 = 4 (H + 4.32)  106.87 um, 395.8 rows
+rows                   nearest count of 4 modulo 8, 0.27 um each       396 rows, 106.920 um
+core width             47,074 / 106.920 in sites of 0.054 um           8,153 sites, 440.262 um
+die                    the core and 2.16 um on each side               444.582 x 111.240 um
+=====================  ==============================================  =========================
+
+The die covers 49,455 um2 at an aspect of 3.997, and the netlist fills
+63.00% of the core. Two rows of 42 um SRAMs leave a middle band of
+106.92 - 2 x 42 = 22.92 um, above the floor of 20 um that the floorplan
+check enforces. The band is 10.8 um less than the 20-CPort block's
+33.7 um, and it holds the same bank and group registers, repeaters and
+clock trunk for 16 columns instead of 20.
+
+Each half row holds eight columns of 16.72 um and four pin channels.
+The channels share what a centre of 65 um leaves, in whole sites:
+(440.262 - 16 x 16.72 - 65) / 8 = 13.468 um, rounded down to 13.446 um.
+The centre is then 440.262 - 267.52 - 8 x 13.446 = 65.174 um. The
+channels are half again as wide as the 20-CPort block's 8.91 um and
+close to the plan's estimate of about 16 um.
+
+The outline is not frozen yet. It is solved again from each netlist,
+and it will be frozen, as rows and sites in the grade table's entry,
+once the first full pass has routed it.
+
+Floorplan at 16 CPorts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 transmit queues stand flush with the north edge and the 16
+reassembly buffers flush with the south edge, 8 west and 8 east of the
+macro-free centre. Neighbouring columns are mirrored in pairs around a
+shared pin channel, as in section Macros. The pins keep the edges of
+section Pins and fences: 170 UTP pins on the north edge over the centre,
+80 lane pins on the south edge under the centre with the four lane
+fences against them, and 104 pins of the register port, hk_clk and scan
+on the west edge, with the register port fenced at the west end.
+
+The power grid is that of section Power grid, with its positions taken
+from the derivative's columns and band. The column pair pitch is 2 x
+16.72 + 13.446 = 46.886 um, so the M9 pairs repeat every quarter of it,
+11.722 um. Their offset is the first, counted from the 20-CPort grid's
+10.0 um, at which a whole VSS and VDD pair lies in every pin channel.
+The M8 pairs keep the 20-CPort grid's distances from the SRAM rows, the
+lower pair 5.2 um above the south row and the upper pair 6.92 um below
+the north row (VSS centres), which leaves room for two pairs in the
+band.
+
+=====  ===========  ============================  =====================================
+layer  pair pitch   first centres (VSS, VDD)      extent
+=====  ===========  ============================  =====================================
+M5     11.722       x 8.990, 9.182                middle band, and the whole height
+                                                  of the centre
+M8     10.800       y 49.360, 52.560              middle band, two pairs
+M9     11.722       x 2.192, 5.392                whole height
+=====  ===========  ============================  =====================================
+
+In core coordinates the M9 pairs start at 0.032 um and the M8 pairs lie
+at 47.2 and 58.0 um from the core's lower edge.
+
+Clocking and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are built as in release 2.2 (section Clock tree). clk_core
+runs on its trunk along the middle band, each SRAM's clock gate is fed
+through a buffer of its own at a tree buffer, and the lane clocks and
+hk_clk get small trees inside their fences.
+
+The spares stand in 33 islands of 16 cells, 528 cells or about 1% of
+the placed cells. One island stands in each of the five fences, 22 where
+the function cells of the middle band and the centre are densest, and 6
+where those cells lie farthest from an island, with the rules of
+section Spare cells and metal-only ECOs.
+
+The layout figures of the derivative (timing, power, IR drop and the
+reach of the spares) are given in the run record "16-CPort derivative,
+first full pass".
 
 Protocol models
 ---------------
