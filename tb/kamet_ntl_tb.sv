@@ -2,13 +2,17 @@
 
 `timescale 1ns/1ps
 
+`ifndef KAMET_NUM_CPORTS
+`define KAMET_NUM_CPORTS 20
+`endif
+
 module kamet_ntl_tb;
 
   import kamet_ntl_pkg::*;
   import kamet_ntl_model_pkg::*;
   import kamet_tb_pkg::*;
 
-  localparam int NUM_CPORTS = 20;
+  localparam int NUM_CPORTS = `KAMET_NUM_CPORTS;
   localparam logic [7:0] OWN_DEVICE = 8'h2a;
   localparam logic [7:0] PEER_DEVICE = 8'h51;
   localparam int LANE_PERIOD_PS = 1372;
