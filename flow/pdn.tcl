@@ -46,9 +46,12 @@ set channel_width [expr {$channel_dbu / double($dbu)}]
 # Space the M9 pairs at a quarter of the column pair pitch, so that every
 # pin channel of a half sees them at the same place. The offset is the first
 # from 10.0 um, the 20-CPort grid's, at which a whole VSS and VDD pair lies
-# in every pin channel with 0.2 um to spare, so that the rails of every
-# channel reach a strap of each net.
+# in every pin channel, at least the SRAM halo from either side, so that
+# the rails of every channel reach a strap of each net. The offset gives
+# the centre of the first strap of a pair.
 set pair_width 4.8
+set strap_width 1.6
+set channel_margin $::env(MACRO_ROWS_HALO_X)
 set m9_pitch [expr {round(1000.0 * (2 * $sram_dbu + $channel_dbu) / $dbu / 4.0) / 1000.0}]
 set m9_offset ""
 for {set step 0} {$step < round(1000 * $m9_pitch)} {incr step} {
@@ -56,8 +59,8 @@ for {set step 0} {$step < round(1000 * $m9_pitch)} {incr step} {
     set crossed 1
     foreach channel $channels {
         lassign $channel channel_min channel_max
-        set first [expr {ceil(($channel_min + 0.2 - $offset) / $m9_pitch)}]
-        if {$offset + $first * $m9_pitch + $pair_width > $channel_max - 0.2} {
+        set first [expr {ceil(($channel_min + $channel_margin + $strap_width / 2 - $offset) / $m9_pitch)}]
+        if {$offset + $first * $m9_pitch - $strap_width / 2 + $pair_width > $channel_max - $channel_margin} {
             set crossed 0
             break
         }
@@ -77,8 +80,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -of
 # M8 ties the M9 straps together in the middle band only. Over the SRAM
 # rows it would cut the SRAM stacks off, and in the pin channels it would
 # hide the rails beneath it from the M9 stacks. The pairs keep the
-# 20-CPort grid's distances from the rows, 5.2 um above the south row and
-# 2.12 um below the north one, and a band too short for two pairs gets one.
+# 20-CPort grid's distances from the rows: the lower pair's first strap is
+# centred 5.2 um above the south row, and the upper pair's second strap
+# ends 2.92 um below the north row. A band too short for two pairs gets one.
 set m8_first [expr {$band_lly - $core_lly + 5.2}]
 set m8_last [expr {$band_ury - $core_lly - 2.12 - $pair_width}]
 if {$m8_last < $m8_first} {

@@ -166,5 +166,18 @@ foreach chain [lsort -integer [dict keys $chains]] {
         [llength $flops] [$first getName] [$last getName]]
 }
 
+# Rename a tie net left with a scan output's name
+# Buffer removal can leave all the scan outputs' ties on one net with the
+# first output's name, which keeps other loads where the RTL reuses the
+# constant. In the final DEF such a net reads as a second driver of the
+# port.
+foreach chain [lsort -integer [dict keys $chains]] {
+    set tie_net [$block findNet "scan_out\[$chain\]"]
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+        $tie_net rename "scan_out_tie_$chain"
+        puts "Scan: tie net of scan_out\[$chain\] renamed scan_out_tie_$chain"
+    }
+}
+
 # Join the new port buffers to the supplies
 global_connect
