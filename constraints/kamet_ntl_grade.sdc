@@ -46,7 +46,7 @@ set kamet_grades {
         utilization 63 outline {436 9056}}
     c16 {core_period 769 crossing_bound 769 scan_share 0.4422 flow_scan_en_share 0.0
         cports 16 sram_gates 1 settings {1300 1300_lp 1300_spare} spare_islands 33 spare_cover_islands 6
-        utilization 63 outline {}}
+        utilization 63 outline {396 8153}}
 }
 if {![dict exists $kamet_grades $kamet_grade]} {
     error "kamet_ntl: no speed grade $kamet_grade"
