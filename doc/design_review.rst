@@ -613,3 +613,82 @@ the run that covers it (``runs/spare_cells.rst``).
        check finds no change of ports, pins, pin order and outline
        against release 2.1's final DEF, and releases 1.0 to 2.1 rebuild
        from this flow with final DEFs equal to their release runs'
+
+Review of the 16-CPort derivative plan
+--------------------------------------
+
+A reading of the plan for release 3.0, release 2.2 at 16 CPorts in an
+outline of its own (architecture, Release 3.0: the 16-CPort derivative),
+against the RTL top, the benches, the outline, grid and grade scripts and
+the checks as built, found the outline arithmetic, pin counts, spare count
+and power estimate in order, and the five findings below. Four changed
+the plan and one was not adopted. The last column gives the run that
+covers each (``runs/derivative_c16.rst``). The reading also noted that the
+specification's pin table gave 170 north pins at 20 CPorts, where the
+count is 154 + N; the table now reads so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - no.
+     - finding
+     - severity
+     - status
+   * - D1
+     - The top sets ``NUM_CPORTS = 20`` as a plain parameter, while the
+       sign-off builds, simulates and proves the RTL at its defaults with
+       the design description's defines, and no bench may override a
+       design parameter. A 16-CPort netlist would be compared with the
+       20-CPort RTL.
+     - high
+     - fixed: the default comes from the define ``KAMET_NUM_CPORTS``
+       (default 20), which the grade table sets for the derivative and
+       which synthesis, the equivalence reference, the four-state reset
+       run, the design description and the three benches read. The
+       synthesized netlists of releases 1.0, 1.1 (the ECO reference),
+       2.0, 2.1, 2.2 and the rehearsal are byte-equal to release 2.2's
+       release run. The derivative's sign-off design item finds no
+       override of a design parameter, its benches pass at 16 and its
+       final netlist is proved equal to the RTL
+   * - D2
+     - The grid script placed its two M8 pairs at fixed offsets for the
+       20-CPort band, so that in the derivative's band of about 23 um the
+       second pair would lie over the north SRAM row.
+     - high
+     - fixed: the grid script finds the band, columns and pin channels by
+       query. M8 keeps the 20-CPort distances from the rows (one pair
+       where two do not fit), the M9 pitch is a quarter of the column
+       pair pitch, and its offset is the first from 10.0 um that puts a
+       whole VSS and VDD pair the SRAM halo inside every pin channel. The
+       derivative's first pass placed the pair by its edge where the
+       grid tool takes its centre, so a VSS strap lay 0.6 um over an SRAM
+       and two channel rails dropped 3.13%; the second pass corrects
+       this. The 20-CPort grades' floorplan DEFs are unchanged
+   * - D3
+     - The outline script overwrote the solved outline with the 20-CPort
+       freeze for every grade, and the floorplan check accepted only 63.0
+       +/- 0.5%.
+     - medium
+     - fixed: the frozen core (rows and sites) and the utilization
+       target are entries of the grade table, read by the outline script
+       and the floorplan check. The derivative's outline was solved from
+       its first netlist and is frozen after its first full pass
+   * - D4
+     - The cell figure of the limits (106,000) is twice the estimate, so
+       the size check would not catch a netlist far past the estimate.
+     - medium
+     - not adopted, as for the 1.30 GHz grade. The derivative's counts
+       are recorded against the estimate of about 53,000 placed cells
+   * - D5
+     - The Makefile, the grade include, the flow settings and the checks
+       chose the SRAM clock gates, the settings files and the spare check
+       by patterns on the grade's name, so a grade named ``c16`` would
+       build ungated SRAM clocks without stacks, feed buffers or spares.
+     - medium
+     - fixed: one grade table gives period, CPort count, gates, settings
+       files, spare islands, utilization and frozen outline. The
+       derivative builds 32 gated SRAM clocks, frees the stacks of 12
+       SRAMs next to the centre and places 33 spare islands, and its
+       spare check runs. Releases 1.0 to 2.2 give the same design
+       descriptions, netlists and floorplan DEFs
