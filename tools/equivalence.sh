@@ -110,24 +110,81 @@ done
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"
 
-# Prove; only exit 0 is a pass, and 2 (no answer) is a failure. The search
-# is not the same from run to run: a proof that ends with no answer is run
-# again, up to EQUIV_TRIES runs in all, and each run's verdict is printed.
-# A pass is always a certified proof; a difference (exit 1) or a refusal is
-# never run again.
+# Print what ended a run that did not pass
+ended_by() {
+  python3 - "$work/eqcheck_report.json" <<'PY2' || true
+import json
+import sys
+
+try:
+    report = json.load(open(sys.argv[1]))
+except (OSError, ValueError):
+    sys.exit()
+used = report.get('resources') or {}
+figures = f"{used.get('wall_s', 0):.0f} s, {used.get('cpu_s', 0):.0f} s of CPU, {used.get('peak_rss_mb', 0)} MB"
+if used.get('steps'):
+    figures += f", {used['steps']} steps"
+cause = f"its {report['budget']} budget" if report.get('budget') else 'the search, within its budgets'
+print(f"equivalence: ended by {cause} ({figures}): {report.get('why', '')}")
+PY2
+}
+
+# Check the kept certificate of an earlier pass, with no search. The
+# search is not the same from run to run, and a rerun of files that once
+# passed can end with no answer, while the check gives the same verdict on
+# the same files. eqcheck's Lean checker refuses a certificate that does
+# not fit these files, and the proof then searches as usual.
+certificate=${EQUIV_CERT-$work/certificate}
+if [ -n "$certificate" ]; then
+  certificate=$(realpath -m "$certificate")
+fi
+pending=${certificate:+$certificate.new}
 tries=${EQUIV_TRIES:-2}
-try=1
-while :; do
-  echo "equivalence: proving, at most $EQUIV_BUDGET_S s (run $try of at most $tries)"
+if [ -n "$certificate" ] && [ -f "$certificate/head" ]; then
+  echo "equivalence: checking the kept certificate $certificate"
+  grep -v '^hints:' "$work/job.yaml" > "$work/check.yaml"
   rm -f "$work/eqcheck.log" "$work/eqcheck_report.json"
   start=$(date +%s)
   set +e
-  (cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1
+  (cd "$work" && eqcheck --config check.yaml --check "$certificate") > "$work/eqcheck.out" 2>&1
+  status=$?
+  set -e
+  seconds=$(( $(date +%s) - start ))
+  cp "$work/eqcheck.out" "$work/eqcheck_check.out"
+  grep -E 'Verdict' "$work/eqcheck.out" | sed 's/^.*\] //' | head -2 || true
+  if [ "$status" -eq 0 ]; then
+    echo "equivalence: PASS in $seconds s (kept certificate, no search)"
+    exit 0
+  fi
+  echo "equivalence: the kept certificate was not accepted (exit $status after $seconds s); proving with a search"
+  rm -rf "$certificate"
+fi
+
+# Prove; only exit 0 is a pass, and 2 (no answer) is a failure. A proof
+# that ends with no answer is run again, up to EQUIV_TRIES runs in all,
+# and each run's verdict is printed. A pass is always a certified proof,
+# and its certificate is kept for the check above. A difference (exit 1)
+# or a refusal is never run again.
+keep=()
+if [ -n "$certificate" ]; then
+  rm -rf "$certificate" "$pending"
+  keep=(--keep "$pending")
+fi
+try=1
+while :; do
+  echo "equivalence: proving, at most $EQUIV_BUDGET_S s (run $try of at most $tries)"
+  rm -rf "$work/eqcheck.log" "$work/eqcheck_report.json" ${pending:+"$pending"}
+  start=$(date +%s)
+  set +e
+  (cd "$work" && eqcheck --config job.yaml "${keep[@]}") > "$work/eqcheck.out" 2>&1
   status=$?
   set -e
   seconds=$(( $(date +%s) - start ))
   cp "$work/eqcheck.out" "$work/eqcheck_run$try.out"
   grep -E 'Verdict|Found difference' "$work/eqcheck.out" | sed 's/^.*\] //' | head -8 || true
+  if [ "$status" -ne 0 ]; then
+    ended_by
+  fi
   if [ "$status" -ne 2 ] || [ "$try" -ge "$tries" ]; then
     break
   fi
@@ -139,8 +196,12 @@ if [ -n "$point" ]; then
   echo "equivalence: first difference at $point"
 fi
 if [ "$status" -eq 0 ]; then
+  if [ -n "$certificate" ] && [ -d "$pending" ]; then
+    mv "$pending" "$certificate"
+  fi
   echo "equivalence: PASS in $seconds s (run $try of at most $tries)"
 else
+  rm -rf ${pending:+"$pending"}
   echo "equivalence: FAIL, exit $status after $seconds s in run $try of at most $tries (1 differs, 2 no answer, 3 to 5 refused or not run)"
 fi
 exit "$status"
