@@ -333,3 +333,6 @@ include flow/lp.mk
 
 # Release 2.2, release 2.1 with spare cells
 include flow/spare.mk
+
+# Release 3.0, the 16-CPort derivative
+include flow/derivative.mk
