@@ -47,3 +47,7 @@ signoff_spare_f99cafc,spare_cells.rst,signoff,20,20.1,0.0,14.0,0,0,10500.9,63917
 rehearsal_e1194d0,spare_cells.rst,signoff,20,-5.9,-6.7,14.0,0,0,10500.9,63917
 rehearsal_600d1dd,spare_cells.rst,signoff,20,1.8,0.0,14.0,0,0,10500.9,63917
 release_2_2_d609e23,release_2_2.rst,signoff,20,20.1,0.0,14.0,0,0,10500.9,63917
+synth_c16_2b6078b,derivative_c16.rst,synthesis,16,,,,,,6728.4,44710
+place_c16_d5379de,derivative_c16.rst,placement,16,-65.9,,,,,,
+pass1_c16_b14e536,derivative_c16.rst,signoff,16,20.7,0.0,11.0,0,0,9164.9,54547
+pass2_c16_d5379de,derivative_c16.rst,signoff,16,21.8,0.0,13.0,0,0,9273.8,55275
