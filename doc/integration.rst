@@ -524,9 +524,8 @@ hand-off views yet.
 
 The outline was solved from the derivative's first netlist (floorplan
 run of 2026-12-24): a die of 444.582 x 111.240 um around a core of
-440.262 x 106.920 um. It is not frozen. The flow solves it again from
-each netlist until the first full pass has been routed, so plan the
-chip with these figures but expect them to move until then. The
+440.262 x 106.920 um, 49,455.3 um2. It was frozen once the first full
+pass had routed it, so you can plan the chip with these figures. The
 specification gives the derivation (section 16-CPort derivative
 (release 3.0)).
 
