@@ -663,8 +663,11 @@ count is 154 + N; the table now reads so.
        whole VSS and VDD pair the SRAM halo inside every pin channel. The
        derivative's first pass placed the pair by its edge where the
        grid tool takes its centre, so a VSS strap lay 0.6 um over an SRAM
-       and two channel rails dropped 3.13%; the second pass corrects
-       this. The 20-CPort grades' floorplan DEFs are unchanged
+       and VSS dropped 3.13%. The second pass corrects the offset, and
+       its DRC passes, but the grid tool made only 48 of the 78 VSS rail
+       stacks in the three eastern pin channels, and VSS drops 3.47%
+       (open, cause of the missing stacks not found). The 20-CPort
+       grades' floorplan DEFs are unchanged
    * - D3
      - The outline script overwrote the solved outline with the 20-CPort
        freeze for every grade, and the floorplan check accepted only 63.0
