@@ -46,12 +46,15 @@ set channel_width [expr {$channel_dbu / double($dbu)}]
 # Space the M9 pairs at a quarter of the column pair pitch, so that every
 # pin channel of a half sees them at the same place. The offset is the first
 # from 10.0 um, the 20-CPort grid's, at which a whole VSS and VDD pair lies
-# in every pin channel, at least the SRAM halo from either side, so that
+# in every pin channel, clear of the SRAM halo on either side, so that
 # the rails of every channel reach a strap of each net. The offset gives
-# the centre of the first strap of a pair.
+# the centre of the first strap of a pair. A strap that stands off the
+# halo by less than the M6 and M7 line spacing (0.032 um) loses stacks
+# without a message: at 0.002 to 0.006 um the 16-CPort grid got 48 of
+# its 78 VSS rail stacks in three channels.
 set pair_width 4.8
 set strap_width 1.6
-set channel_margin $::env(MACRO_ROWS_HALO_X)
+set channel_margin [expr {$::env(MACRO_ROWS_HALO_X) + 0.032}]
 set m9_pitch [expr {round(1000.0 * (2 * $sram_dbu + $channel_dbu) / $dbu / 4.0) / 1000.0}]
 set m9_offset ""
 for {set step 0} {$step < round(1000 * $m9_pitch)} {incr step} {
