@@ -244,6 +244,15 @@ check-floorplan-bad:
 	grep -F "FAIL MAX_ROUTING_LAYER" $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the bad floorplan, as it must"
 
+# The check must fail on the placed layout with the rail stacks of one pin
+# channel taken out
+.PHONY: check-floorplan-stacks-bad
+check-floorplan-stacks-bad: $(PLACED_DEF)
+	! CHECK_DEF=$(PLACED_DEF) CHECK_SETTINGS=flow/config.mk CHECK_EDIT=tests/cases/rail_stacks_removed.tcl \
+	  $(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan_stacks_bad.log 2>&1
+	grep -E "FAIL [0-9]+ channel and net pairs with rails that reach no M9 strap" $(LOGS)/check_floorplan_stacks_bad.log
+	@echo "$@: the check failed on tests/cases/rail_stacks_removed.tcl, as it must"
+
 # Checks of the routed design, in both sign-off modes at every corner, with
 # the kit's limit on clock slew at the typical corner
 CHECK_ROUTE_ENV = CHECK_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
@@ -279,7 +288,7 @@ check-route-bad:
 .PHONY: ci ci-flow
 ci: ci-flow
 
-ci-flow: place-check check-place-bad check-floorplan-bad
+ci-flow: place-check check-place-bad check-floorplan-bad check-floorplan-stacks-bad
 	$(MAKE) --no-print-directory route-check
 	$(MAKE) --no-print-directory check-route-bad
 

@@ -54,6 +54,12 @@ proc um {value} {
 }
 puts "check: read $::env(CHECK_DEF)"
 
+# Apply an edit for the check's bad input
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    puts "check: applying $::env(CHECK_EDIT)"
+    source $::env(CHECK_EDIT)
+}
+
 # Settings against the targets
 puts "check: settings"
 if {$target_utilization eq ""} {
@@ -313,6 +319,109 @@ if {[llength $supply_found] != [llength $supply_layers]} {
     fail "supply straps only on {$supply_found} of {$supply_layers}"
 } else {
     pass "supply straps on $supply_layers"
+}
+
+# Rail stacks in the pin channels
+# Every supply rail that crosses a pin channel must reach an M9 strap of
+# its net there, because the grid tool drops a stack that it cannot fit
+# without a message.
+puts "check: rail stacks"
+set channels {}
+foreach {row columns} [list north $north south $south] {
+    set columns [lsort -integer -index 0 $columns]
+    set height 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set height [[$inst getMaster] getHeight]
+            break
+        }
+    }
+    if {$row eq "north"} {
+        set y_range [list [expr {[$core yMax] - $height}] [$core yMax]]
+    } else {
+        set y_range [list [$core yMin] [expr {[$core yMin] + $height}]]
+    }
+    for {set k 1} {$k < [llength $columns]} {incr k} {
+        lassign [lindex $columns [expr {$k - 1}]] left_min left_max left_pins
+        lassign [lindex $columns $k] right_min right_max right_pins
+        if {$left_pins eq "east" && $right_pins eq "west" && $right_min > $left_max} {
+            lappend channels [list $row $left_max $right_min {*}$y_range]
+        }
+    }
+}
+set rails [dict create]
+set stacks [dict create]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        fail "no supply net $net_name"
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getTechVia]
+                }
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} {
+                    continue
+                }
+                lassign [$shape getViaXY] x y
+                set kind stacks
+            } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set x_min [$shape xMin]
+                set x_max [$shape xMax]
+                set kind rails
+            } else {
+                continue
+            }
+            foreach channel $channels {
+                lassign $channel row channel_min channel_max y_min y_max
+                if {$y <= $y_min || $y >= $y_max} {
+                    continue
+                }
+                if {$kind eq "stacks" && $x > $channel_min && $x < $channel_max} {
+                    dict set stacks [list $net_name $channel] $y 1
+                } elseif {$kind eq "rails" && $x_min < $channel_max && $x_max > $channel_min} {
+                    dict set rails [list $net_name $channel] $y 1
+                }
+            }
+        }
+    }
+}
+set short 0
+foreach net_name {VDD VSS} {
+    foreach channel $channels {
+        set key [list $net_name $channel]
+        set rail_count [expr {[dict exists $rails $key] ? [dict size [dict get $rails $key]] : 0}]
+        set missing 0
+        if {$rail_count > 0} {
+            foreach y [dict keys [dict get $rails $key]] {
+                if {![dict exists $stacks $key] || ![dict exists [dict get $stacks $key] $y]} {
+                    incr missing
+                }
+            }
+        }
+        if {$rail_count == 0} {
+            incr short
+            puts [format "check: %s row, channel at x %.3f um: no %s rail crosses it" \
+                [lindex $channel 0] [um [lindex $channel 1]] $net_name]
+        } elseif {$missing > 0} {
+            incr short
+            puts [format "check: %s row, channel at x %.3f um: %d of %d %s rails without a stack" \
+                [lindex $channel 0] [um [lindex $channel 1]] $missing $rail_count $net_name]
+        }
+    }
+}
+if {[llength $channels] == 0} {
+    fail "no pin channel found for the rail stacks"
+} elseif {$short > 0} {
+    fail "$short channel and net pairs with rails that reach no M9 strap"
+} else {
+    pass "every VDD and VSS rail of [llength $channels] pin channels has its stack"
 }
 
 # Follow a clock pin back to its port
