@@ -663,11 +663,14 @@ count is 154 + N; the table now reads so.
        whole VSS and VDD pair the SRAM halo inside every pin channel. The
        derivative's first pass placed the pair by its edge where the
        grid tool takes its centre, so a VSS strap lay 0.6 um over an SRAM
-       and VSS dropped 3.13%. The second pass corrects the offset, and
-       its DRC passes, but the grid tool made only 48 of the 78 VSS rail
-       stacks in the three eastern pin channels, and VSS drops 3.47%
-       (open, cause of the missing stacks not found). The 20-CPort
-       grades' floorplan DEFs are unchanged
+       and VSS dropped 3.13%. In the second pass the VSS straps of three
+       channels stood 0.002 to 0.006 um off the halo, where the grid tool
+       made only 48 of their 78 rail stacks, and VSS dropped 3.47%. The
+       third pass keeps the pairs 0.032 um clear of the halo too, every
+       rail of every channel has its stack, DRC passes and IR is 1.54%
+       on VDD and 1.63% on VSS. The floorplan check now counts the rail
+       stacks per channel. The 20-CPort grades' floorplan DEFs are
+       unchanged
    * - D3
      - The outline script overwrote the solved outline with the 20-CPort
        freeze for every grade, and the floorplan check accepted only 63.0

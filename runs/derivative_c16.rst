@@ -7,9 +7,10 @@ Release 3.0 is release 2.2's function, RTL and settings at 16 CPorts and
 ``c16`` of the grade table, built with ``make GRADE=c16`` under
 ``build/gradec16`` and judged on ``signoff/kamet_ntl_c16.toml``, which
 includes the derivative's limits unchanged. This record covers its first
-synthesis, placement and two full passes to GDS on 2026-12-24. Every run
-used the pinned 8 threads. The second pass is the one the figures below
-come from, unless a line says otherwise.
+synthesis, placement and three passes to GDS on 2026-12-24 and 25,
+each with a whole sign-off run. Every run used the pinned 8 threads.
+The third pass (flow files of 4f49a5d) is the one the figures below come
+from, unless a line says otherwise.
 
 .. image:: ../doc/layout_c16.png
    :width: 100%
@@ -26,11 +27,13 @@ build. Against release 2.2's release run:
   (``make synth``, ``eco1-synth``, ``rehearsal-synth``).
 - The design descriptions of 2.0, 2.1 and 2.2 are byte-equal.
 - The floorplan DEFs of 1.0, 2.0, 2.1 and 2.2 are byte-equal, with the
-  final grid and scan scripts.
+  final grid script.
 - Release 2.2 rebuilt from main to GDS in its own folder
   (``make GRADE=1300_spare GRADE_BUILD=/var/cache/kamet_ntl/r22chk
-  finish``, 8.7 min): its final DEF and netlist are byte-equal to the
-  release run's. Release 1.0, 1.1, 2.0 and 2.1 were not rebuilt to GDS.
+  finish``, 8.7 min, with the scan and grid scripts of d5379de): its
+  final DEF and netlist are byte-equal to the release run's. The grid
+  script's last change (66a7f7e) leaves the 20-CPort floorplans
+  byte-equal. Release 1.0, 1.1, 2.0 and 2.1 were not rebuilt to GDS.
   Their floorplans are equal, and every later stage runs the same scripts
   with the same settings, which a full rebuild has not confirmed.
 - The benches at 20 CPorts give the recorded figures (segment_cycles 32,
@@ -46,13 +49,13 @@ figure                           16 CPorts                   20 CPorts (release 
 synthesized cells, SRAMs incl.   44,710                      51,866
 registers                        13,971                      15,841
 area by synthesis                29,200.1 um2                35,753.6 um2
-placed cells, function           54,747                      63,293
+placed cells, function           54,443                      63,293
 spare cells                      528 in 33 islands           624 in 39 islands
 ===============================  ==========================  ===========================
 
 The specification's estimate of about 53,000 placed cells (62,531 at 20
-CPorts less about 2,400 per CPort) is 3.3% under the 54,747 function
-cells placed. The estimate holds within the usual spread of a layout, so
+CPorts less about 2,400 per CPort) is 2.7% under the 54,443 function
+cells placed (54,747 in the second pass). The estimate holds within the usual spread of a layout, so
 it stands, and the specification gives the measured count beside it.
 The limits' 106,000 cells are twice the estimate, as reviewed (design
 review, D4). The sign-off counts 44,647 logic cells in the netlist.
@@ -66,7 +69,7 @@ cells and 22,471.7 um2 of SRAM give 396 rows of 8,153 sites, a core of
 um2)**, with a middle band of 22.92 um, pin channels of 13.446 um and a
 centre of 65.174 um. The arithmetic is in the specification, section
 Outline at 16 CPorts. Global routing ended with 0 gcell edges over the
-reserve in both passes, so the utilization was not lowered. The outline
+reserve in every pass, so the utilization was not lowered. The outline
 is frozen at these rows and sites in the grade table (commit 62b2a22),
 and a floorplan from the frozen entry is byte-equal to the solved one.
 
@@ -74,7 +77,8 @@ Placement
 ---------
 
 Setup at SS with OCV and uncertainty on the placed layout, ideal clocks,
-by path class (``make GRADE=c16 path-classes``, second pass):
+by path class (``make GRADE=c16 path-classes``, second pass; the third
+pass gives -65.8, -14.5 and -11.5 ps for the first three classes):
 
 =============================  =========  ===========  =============================================
 class                          worst ps   endpoints<0  note
@@ -101,31 +105,34 @@ ports now have classes of their own.
 Clock tree and routing
 ----------------------
 
-clk_core has an insertion of 277.6 ps and a skew of 48.1 ps with the SRAM
-clock pins and the spare flops counted (targets 380 and 60 ps). Its 32
+clk_core has an insertion of 242.8 ps and a skew of 44.3 ps with the SRAM
+clock pins and the spare flops counted (targets 380 and 60 ps; 277.6 and
+48.1 ps in the second pass). Its 32
 SRAM clock gates hang three levels above the register leaves with a
 feed buffer each. The lane trees stay in their fences. Global routing
-used 18.2% of the tracks with 0 edges over, and detailed routing and the
-routed repair ended with 0 violations, setup 19.2 ps and hold 13.0 ps in
+used 18.3% of the tracks with 0 edges over, and detailed routing and the
+routed repair ended with 0 violations, setup 19.8 ps and hold 13.6 ps in
 the repair's own timing.
 
 Sign-off, by class
 ------------------
 
-Two whole sign-off runs were made, one on each pass, in both modes
-(``runs/signoff_excerpt_c16.txt``).
+Three whole sign-off runs were made, one on each pass, in both modes
+(``runs/signoff_excerpt_c16.txt``). A fourth, on the third pass with
+``--record``, wrote the derivative's row of ``runs/signoff.csv``.
 
-==============  ===============================================  ===========================================
-class           first pass (b14e536), 24 passed                  second pass (d5379de), 27 passed
-==============  ===============================================  ===========================================
-structure       FAIL: ``scan_out[0]`` has drivers that can        PASS
-                fight
-equiv, rtl      FAIL: ``u_tx_path.u_credit.pick_cport[4]``       PASS
+==============  ===========================  ===========================  ===========================
+class           first pass (b14e536)         second pass (d5379de)        third pass (4f49a5d)
+==============  ===========================  ===========================  ===========================
+passed          24                           27                           28
+structure       FAIL: ``scan_out[0]`` has    PASS                         PASS
+                drivers that can fight
+equiv, rtl      FAIL: ``pick_cport[4]``      PASS                         PASS
                 differs
-ir              FAIL: VSS 3.13% (19.7 mV)                        FAIL: VSS 3.47% (21.9 mV), VDD 1.34%
-record          ERROR: no row in ``runs/signoff.csv``            ERROR: no row in ``runs/signoff.csv``
-all others      PASS                                             PASS
-==============  ===============================================  ===========================================
+ir              FAIL: VSS 3.13% (19.7 mV)    FAIL: VSS 3.47% (21.9 mV)    PASS: VSS 1.63%, VDD 1.54%
+record          ERROR: no row                ERROR: no row                ERROR: no row
+all others      PASS                         PASS                         PASS
+==============  ===========================  ===========================  ===========================
 
 *Scan output net.* At 16 CPorts ``pick_cport[4]`` is a constant 0, and
 synthesis fed it from the tie of the scan outputs. Buffer removal left
@@ -136,55 +143,59 @@ state of ``pick_cport[4]``, while the project's own proof (which reads
 the written netlist) passed. The stitch now renames such a net. No
 earlier release has one, so their layouts are unchanged.
 
-*IR drop.* Both passes miss on VSS in the east half's pin channels. In
-the first pass the M9 search placed each pair by its edge, while the
-grid tool takes the offset as the first strap's centre, so a VSS strap
-lay 0.6 um over an SRAM. The second pass keeps every pair the SRAM halo
-inside its channel, and the drop grew to 3.47%. Counting the grid's M2
-stacks per channel in the south row shows the cause: every channel gets
-156 VDD stacks, and the five western channels 156 VSS stacks, but the
-three eastern channels from x = 318.5 um get 96. The drop then rises
-steadily down those channels, from 3.6 mV at the band to 21.9 mV at the
-die edge. The grid tool leaves these stacks out without a message, and
-why it does so only there was not found. The VSS strap lies 1.0 um from
-the rows' start in both the good and the bad channels. This stays open
-for the derivative's closure, where the grid will be checked per channel
-before routing.
+*IR drop.* The first two passes missed on VSS in the east half's pin
+channels. In the first pass the M9 search placed each pair by its edge,
+while the grid tool takes the offset as the first strap's centre, so a
+VSS strap lay 0.6 um over an SRAM. The second pass kept every pair the
+SRAM halo inside its channel, and the drop grew to 3.47%. Counting the
+grid's M2 stacks per channel showed the cause: every channel got 156
+VDD stacks, and the western channels 156 VSS stacks, but the three
+eastern channels from x = 318.5 um got 96, and the drop rose steadily
+down those channels, from 3.6 mV at the band to 21.9 mV at the die edge.
+Their VSS straps stood 0.002 to 0.006 um off the halo, where the grid
+tool leaves the stack out without a message; at 0.000 um (the channel
+at 271.6 um) and from 0.034 um (the 20-CPort grid) it makes them all. The
+third pass keeps the straps 0.032 um (the M6 and M7 line spacing) clear
+of the halo as well, every channel of both rows gets 156 stacks of each
+net, and the drop is 1.63% on VSS and 1.54% on VDD. The floorplan check
+now counts the stacks of every rail in every pin channel, and fails on
+a channel whose VSS stacks are taken out (``make
+check-floorplan-stacks-bad``).
 
 *Record.* The first whole run of a configuration has no row to compare
-with. The figures are recorded once the derivative closes.
+with. The fourth run recorded the third pass's figures.
 
 Figures
 -------
 
 ===================================  =====================================  =====================
-figure                               16 CPorts, second pass                 target
+figure                               16 CPorts, third pass                  target
 ===================================  =====================================  =====================
-setup, func (worst corner)           21.8 ps (25.1 SS, 22.6 TT)             0 ps or more
-hold, func                           13.0 ps (FF)                           0 ps or more
-setup, scan_shift                    267.6 ps (SS)                          0 ps or more
-receive spread, lane 0 / 1           28.9 / 21.8 ps                         60 ps
-transmit skew, lane 0 / 1            25.2 / 32.2 ps                         70 ps
-clk_core insertion / skew            277.6 / 48.1 ps                        380 / 60 ps
-other clocks, insertion at most      103.8 ps (rx_fclk1)                    380 ps
-SLVT share                           7.5% (7.6% function cells alone)       32%
-utilization, floorplan / final       63.00% netlist, 67.9% (67.7%           none
+setup, func (worst corner)           18.8 ps (SS; 20.2 TT, 21.0 FF)         0 ps or more
+hold, func                           11.1 ps (FF)                           0 ps or more
+setup, scan_shift                    228.6 ps (SS)                          0 ps or more
+receive spread, lane 0 / 1           34.5 / 23.8 ps                         60 ps
+transmit skew, lane 0 / 1            27.9 / 29.0 ps                         70 ps
+clk_core insertion / skew            242.8 / 44.3 ps                        380 / 60 ps
+other clocks, insertion at most      116.8 ps (rx_fclk1)                    380 ps
+SLVT share                           9.0%                                   32%
+utilization, floorplan / final       63.00% netlist, 67.7% (67.5%           none
                                      function cells alone)
-IR drop, VDD / VSS                   1.34% / 3.47%                          3% per rail
-power at the workload                101.2 mW (30.5 without the IR          120 mW
-                                     allowance)
+IR drop, VDD / VSS                   1.54% / 1.63% (10.2 mV)                3% per rail
+power at the workload                100.9 mW                               120 mW
 DRC, router and deck                 0                                      0
-spare reach, band and centre         29.7 um                                aim 30 um
-spare reach, pin channels            71.8 um                                none
+spare reach, band and centre         30.0 um                                aim 30 um
+spare reach, pin channels            72.1 um                                none
 spare reach, fences                  12.6 to 23.3 um                        none
 bench: segment_cycles, busy,         32, 100, 7                             34, 95, 8
 credit return
 coverage, lines / branches           99.8% / 99.8%                          90%
 mutants, all / control               30 of 30 / 19 of 20                    85% / 70%
-equivalence, final netlist           proved in 37 s                         proved
+equivalence, final netlist           proved in 50 s                         proved
 ===================================  =====================================  =====================
 
-Power by part (``make GRADE=c16 power-parts POWER_RUN=build/signoff/gradec16``):
+Power by part on the second pass (``make GRADE=c16 power-parts
+POWER_RUN=build/signoff/gradec16``), whose total was 101.2 mW:
 
 ::
 
@@ -203,12 +214,12 @@ Power by part (``make GRADE=c16 power-parts POWER_RUN=build/signoff/gradec16``):
 The power lies inside the plan's estimate of 100 to 112 mW.
 
 The project's own checks (``make GRADE=c16 own-checks``) all passed on
-the second pass: receive spread, transmit skew, insertion, cell share,
+the second and third passes: receive spread, transmit skew, insertion, cell share,
 the four-state reset run on the RTL and the final netlist at 16 CPorts,
 the scan shift through all 12 chains and the spare check (33 islands,
 5 in fences, 528 cells, 0.96% of placed cells). The final netlist was
 proved equal to the RTL at 16 CPorts (``EQUIV_STAGE=6_final
-equivalence``, 37 s; 33 s on the first pass).
+equivalence``, 50 s; 37 s and 33 s on the earlier passes).
 
 Benches at 16 CPorts
 --------------------
@@ -225,8 +236,8 @@ for the CPort define. It is open.
 Open
 ----
 
-- VSS IR drop 3.47% in the three eastern pin channels (above).
-- No row in ``runs/signoff.csv`` for the derivative.
+- The record run with ``--record`` ran as the last step of this job, and
+  its verdict is in ``runs/signoff_excerpt_c16.txt``.
 - Control mutant 102 survives at 16 CPorts.
 - Releases 1.0, 1.1, 2.0 and 2.1 were shown equal up to the floorplan
   and not rebuilt to GDS in this job.
