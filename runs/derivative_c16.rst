@@ -119,7 +119,8 @@ Sign-off, by class
 
 Three whole sign-off runs were made, one on each pass, in both modes
 (``runs/signoff_excerpt_c16.txt``). A fourth, on the third pass with
-``--record``, wrote the derivative's row of ``runs/signoff.csv``.
+``--record`` (2026-12-25 00:23 to 00:51 UTC), wrote the derivative's 16
+figures to ``runs/signoff.csv`` and ended SIGNOFF PASS with 28 passed.
 
 ==============  ===========================  ===========================  ===========================
 class           first pass (b14e536)         second pass (d5379de)        third pass (4f49a5d)
@@ -163,7 +164,8 @@ a channel whose VSS stacks are taken out (``make
 check-floorplan-stacks-bad``).
 
 *Record.* The first whole run of a configuration has no row to compare
-with. The fourth run recorded the third pass's figures.
+with. The fourth run recorded the third pass's figures, so the next run
+of the derivative is compared with them.
 
 Figures
 -------
@@ -236,9 +238,11 @@ for the CPort define. It is open.
 Open
 ----
 
-- The record run with ``--record`` ran as the last step of this job, and
-  its verdict is in ``runs/signoff_excerpt_c16.txt``.
 - Control mutant 102 survives at 16 CPorts.
 - Releases 1.0, 1.1, 2.0 and 2.1 were shown equal up to the floorplan
   and not rebuilt to GDS in this job.
 - The placed transmit-lane class is judged only after the routed repair.
+- CI with the derivative added took 82.4 min in a clean clone with an
+  empty HOME (15 passed, 0 failed, 1 listed miss), while two whole
+  sign-off runs of the derivative shared the machine; the aim is about 75
+  min, and an idle run was not made.

@@ -187,3 +187,20 @@ Not run or not met
   that release 2.0 alone takes, the stack removal on all 40 SRAMs and
   the SRAM buffers on the tree, run in ``make signoff-2.0``, and
   release 2.1's flow runs whole in ``make signoff-2.1``.
+
+CI with the 16-CPort derivative
+-------------------------------
+
+From commit 2c4a932, CI runs the benches of releases 1.0, 1.1, 2.0, 2.2
+and 3.0 in two background lanes beside the flows, and adds the
+derivative's flow through detailed routing and its equivalence proof.
+A rehearsal at 4f49a5d in a clean clone with an empty HOME ended with
+"15 passed, 0 failed, 1 listed misses" in 82.4 min (2026-12-24 23:29 to
+2026-12-25 00:51 UTC). The rehearsal proof was the listed miss (737 s).
+Two whole sign-off runs of the derivative ran on the machine at the same
+time, which slowed the flows: release 1.0's flow step took 1,678 s
+against 774 s on an idle machine before, and 2.2's 1,181 s against 625 s.
+The derivative's flow took 791 s and its proof 21 s, the bench lanes
+301 to 964 s a step, and the wrong-register proof 1,249 s beside them.
+No idle rehearsal was made, so whether CI meets the aim of about 75
+minutes on an idle machine is not shown.

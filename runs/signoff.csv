@@ -79,6 +79,22 @@ kamet_ntl_1300_spare_rehearsal,setup_slack_ns,0.001756
 kamet_ntl_1300_spare_rehearsal,synth_cells,51950
 kamet_ntl_1300_spare_rehearsal,timed_endpoints,70038
 kamet_ntl_1300_spare_rehearsal,wire_length_um,695747
+kamet_ntl_c16,bench_credit_return_cycles,7
+kamet_ntl_c16,bench_segment_cycles,32
+kamet_ntl_c16,bench_tx_lane_busy_pct,100
+kamet_ntl_c16,cell_area_um2,9187.83
+kamet_ntl_c16,core_area_um2,47072.8
+kamet_ntl_c16,die_area_um2,49455.3
+kamet_ntl_c16,excepted_endpoints,952
+kamet_ntl_c16,exceptions,8
+kamet_ntl_c16,hold_slack_ns,0.011073
+kamet_ntl_c16,max_delays_ns,0.769
+kamet_ntl_c16,period_ns,0.769
+kamet_ntl_c16,power_mw,100.889
+kamet_ntl_c16,setup_slack_ns,0.018847
+kamet_ntl_c16,synth_cells,44678
+kamet_ntl_c16,timed_endpoints,61302
+kamet_ntl_c16,wire_length_um,575214
 kamet_ntl_eco1,bench_credit_return_cycles,7
 kamet_ntl_eco1,bench_segment_cycles,32
 kamet_ntl_eco1,bench_tx_lane_busy_pct,100
