@@ -31,13 +31,15 @@ TOP       := kamet_ntl
 SOURCE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(SOURCE_RTL_FILES)
 
-# Every grade but 1180 builds the release 1.1 sources, as the ECO 1 copy
-# lays them out, with defines from the grade table: the core period (for
-# the lane restart gap), the SRAM clock gates where the grade has them, and
-# the CPort count where it is not the RTL's default of 20. Releases 2.0 to
-# 2.2 thus build as they did before the table gave the CPort count.
+# Every grade but 1180 builds a patched copy of the sources that the grade
+# table names: the release 1.1 copy that the ECO 1 rules lay out under
+# build/eco1/source, or the fix 1 copy under build/fix1/source. The grade
+# table also gives defines: the core period (for the lane restart gap), the
+# SRAM clock gates where the grade has them, and the CPort count where it
+# is not the RTL's default of 20. Releases 2.0 to 2.2 thus build as they
+# did before the table gave the CPort count.
 ifneq ($(GRADE),1180)
-RTL_FILES := $(addprefix build/eco1/source/,$(SOURCE_RTL_FILES))
+RTL_FILES := $(addprefix build/$(GRADE_SOURCES)/source/,$(SOURCE_RTL_FILES))
 GRADE_DEFINES := KAMET_CORE_PERIOD_PS=$(GRADE_PERIOD)$(if $(filter 1,$(GRADE_SRAM_GATES)), KAMET_SRAM_CLOCK_GATES=1)$(if $(filter-out 20,$(GRADE_CPORTS)), KAMET_NUM_CPORTS=$(GRADE_CPORTS))
 endif
 
@@ -334,6 +336,9 @@ include flow/handoff.mk
 # Release 1.1 layout ECO
 include flow/eco1.mk
 
+# Fix 1 sources of releases 2.3 and 3.0
+include flow/fix1.mk
+
 # Release 2.0, the 1.30 GHz grade
 include flow/grade.mk
 
@@ -342,6 +347,9 @@ include flow/lp.mk
 
 # Release 2.2, release 2.1 with spare cells
 include flow/spare.mk
+
+# Release 2.3, release 2.2 on the fix 1 sources
+include flow/fix.mk
 
 # Release 3.0, the 16-CPort derivative
 include flow/derivative.mk

@@ -1,6 +1,6 @@
-# Release 3.0: the 16-CPort derivative of release 2.2
+# Release 3.0: the 16-CPort derivative of release 2.3
 
-# The derivative builds release 2.2's sources and settings at 16 CPorts
+# The derivative builds release 2.3's sources and settings at 16 CPorts
 # (GRADE=c16, under build/gradec16), in an outline of its own
 GRADE_3_0     := c16
 GRADE_3_0_DIR  = $(CURDIR)/build/grade$(GRADE_3_0)

@@ -1,32 +1,36 @@
 # Release 2.0: the 1.30 GHz grade of release 1.1
 
 # Sources of the grade
-# The grade builds the release 1.1 copy that the ECO 1 rules lay out under
-# build/eco1/source. Its design description names that copy and the
-# defines of the grade table's entries: the core period, the SRAM clock
-# gates where the grade has them, and the CPort count where it is not 20.
-# Release 2.1's grade (flow/lp.mk) builds the same copy with the SRAM clock
-# gates defined as well.
+# The grade builds the copy that its grade table entry names: the release
+# 1.1 copy that the ECO 1 rules lay out under build/eco1/source, or the fix
+# 1 copy under build/fix1/source. Its design description names that copy
+# and the defines of the grade table's entries: the core period, the SRAM
+# clock gates where the grade has them, and the CPort count where it is not
+# 20. Release 2.1's grade (flow/lp.mk) builds the release 1.1 copy with the
+# SRAM clock gates defined as well.
 GRADE_2_0    := 1300
 GRADE_2_0_DIR = $(CURDIR)/build/grade$(GRADE_2_0)
 GRADE_DESIGN := $(CURDIR)/build/grade$(if $(filter-out 1180,$(GRADE)),$(GRADE),$(GRADE_2_0))/design.json
 
+GRADE_SOURCE_STAMP = $(if $(filter fix1,$(GRADE_SOURCES)),$(FIX1_STAMP),$(ECO1_STAMP))
+
 ifneq ($(GRADE),1180)
-$(RTL_FILES): $(ECO1_STAMP) ;
-$(NETLIST): $(ECO1_STAMP)
+$(RTL_FILES): $(GRADE_SOURCE_STAMP) ;
+$(NETLIST): $(GRADE_SOURCE_STAMP)
 place-check: $(GRADE_DESIGN)
 endif
 
-$(CURDIR)/build/grade%/design.json: $(ECO1_DESIGN) constraints/kamet_ntl_grade.sdc scripts/grade_table.py
+$(CURDIR)/build/grade%/design.json: $(ECO1_DESIGN) $(FIX1_DESIGN) constraints/kamet_ntl_grade.sdc scripts/grade_table.py
 	mkdir -p $(dir $@)
 	python3 -c 'import json, sys; sys.path.insert(0, "scripts"); import grade_table; \
-	  entry = grade_table.table()[sys.argv[3]]; d = json.load(open(sys.argv[1])); period = float(entry["core_period"]); \
+	  entry = grade_table.table()[sys.argv[3]]; d = json.load(open(sys.argv[4] if entry["sources"] == "fix1" else sys.argv[1])); \
+	  period = float(entry["core_period"]); \
 	  core = [c for c in d["clocks"] if c["port"] == "clk_core"][0]; \
 	  core["period_ns"] = core["target_ns"] = round(period / 1000, 4); \
 	  d["defines"] = {"KAMET_CORE_PERIOD_PS": str(int(period))}; \
 	  d["defines"].update({"KAMET_SRAM_CLOCK_GATES": "1"} if entry["sram_gates"] == "1" else {}); \
 	  d["defines"].update({"KAMET_NUM_CPORTS": entry["cports"]} if entry["cports"] != "20" else {}); \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $*
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_DESIGN) $@ $* $(FIX1_DESIGN)
 
 # The design description of the grade given, or of release 2.0's
 .PHONY: grade-source

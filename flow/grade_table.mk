@@ -16,8 +16,9 @@ GRADE_SPARE_ISLANDS       := $(call grade_entry,$(GRADE_NAME),spare_islands)
 GRADE_SPARE_COVER_ISLANDS := $(call grade_entry,$(GRADE_NAME),spare_cover_islands)
 GRADE_UTILIZATION         := $(call grade_entry,$(GRADE_NAME),utilization)
 GRADE_OUTLINE             := $(call grade_entry,$(GRADE_NAME),outline)
+GRADE_SOURCES             := $(call grade_entry,$(GRADE_NAME),sources)
 
 ifneq ($(findstring GRADE_TABLE_FAILED,$(GRADE_PERIOD) $(GRADE_CPORTS) $(GRADE_SRAM_GATES) $(GRADE_SETTINGS) \
-  $(GRADE_SPARE_ISLANDS) $(GRADE_SPARE_COVER_ISLANDS) $(GRADE_UTILIZATION) $(GRADE_OUTLINE)),)
+  $(GRADE_SPARE_ISLANDS) $(GRADE_SPARE_COVER_ISLANDS) $(GRADE_UTILIZATION) $(GRADE_OUTLINE) $(GRADE_SOURCES)),)
 $(error grade $(GRADE_NAME): the grade table lacks it or one of its entries)
 endif

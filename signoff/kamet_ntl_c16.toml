@@ -1,6 +1,6 @@
-# Release 3.0: the 16-CPort derivative of release 2.2, built anew from the
-# release 1.1 sources with the 1.30 GHz grade's core period, a clock gate
-# for each SRAM, spare islands in the layout and 16 CPorts, in an outline,
+# Release 3.0: the 16-CPort derivative of release 2.3, built anew from the
+# fix 1 sources with the 1.30 GHz grade's core period, a clock gate for
+# each SRAM, spare islands in the layout and 16 CPorts, in an outline,
 # pins and pin order of its own. Nothing is kept from another release's
 # layout, so it has no frozen table.
 include = "signoff/kamet_ntl_c16.limits.toml"
@@ -86,11 +86,11 @@ reason = "register access and read data, held stable while the synchronized requ
 [[extra_bench]]
 top = "kamet_cases_tb"
 files = [
-  "build/eco1/source/tb/fakeram_256x64.sv", "build/eco1/source/model/kamet_ntl_pkg.sv",
-  "build/eco1/source/model/kamet_ntl_model.sv", "build/eco1/source/tb/kamet_tb_pkg.sv",
-  "build/eco1/source/tb/kamet_engine.sv", "build/eco1/source/tb/kamet_link_peer.sv",
-  "build/eco1/source/tb/kamet_reg_driver.sv", "build/eco1/source/tb/kamet_forward_check.sv",
-  "build/eco1/source/tb/kamet_cases_tb.sv",
+  "build/fix1/source/tb/fakeram_256x64.sv", "build/fix1/source/model/kamet_ntl_pkg.sv",
+  "build/fix1/source/model/kamet_ntl_model.sv", "build/fix1/source/tb/kamet_tb_pkg.sv",
+  "build/fix1/source/tb/kamet_engine.sv", "build/fix1/source/tb/kamet_link_peer.sv",
+  "build/fix1/source/tb/kamet_reg_driver.sv", "build/fix1/source/tb/kamet_forward_check.sv",
+  "build/fix1/source/tb/kamet_cases_tb.sv",
 ]
 plusargs = [
   "+case=restart_apart +seed=1",
@@ -115,10 +115,10 @@ plusargs = [
 [[extra_bench]]
 top = "kamet_grade_cases_tb"
 files = [
-  "build/eco1/source/tb/fakeram_256x64.sv", "build/eco1/source/model/kamet_ntl_pkg.sv",
-  "build/eco1/source/model/kamet_ntl_model.sv", "build/eco1/source/tb/kamet_tb_pkg.sv",
-  "build/eco1/source/tb/kamet_engine.sv", "build/eco1/source/tb/kamet_link_peer.sv",
-  "build/eco1/source/tb/kamet_reg_driver.sv", "build/eco1/source/tb/kamet_forward_check.sv",
+  "build/fix1/source/tb/fakeram_256x64.sv", "build/fix1/source/model/kamet_ntl_pkg.sv",
+  "build/fix1/source/model/kamet_ntl_model.sv", "build/fix1/source/tb/kamet_tb_pkg.sv",
+  "build/fix1/source/tb/kamet_engine.sv", "build/fix1/source/tb/kamet_link_peer.sv",
+  "build/fix1/source/tb/kamet_reg_driver.sv", "build/fix1/source/tb/kamet_forward_check.sv",
   "tb/kamet_grade_cases_tb.sv",
 ]
 plusargs = [
