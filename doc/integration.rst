@@ -69,7 +69,10 @@ hk_clk              10 ns        housekeeping clock                        west
 ==================  ===========  ========================================  ==================================
 
 The clocks are asynchronous to one another, and you need no phase
-relation between them. In scan shift all clocks run at 10 ns.
+relation between them, except that rx_fclk0 and rx_fclk1 come from the
+peer's transmit clock with at most the lane skew that the interface
+specification allows (section Lane alignment). In scan shift all clocks
+run at 10 ns.
 
 Releases 2.0 and 2.1 may be used with clk_core from 769 ps (1.30 GHz)
 to 847 ps (1.18 GHz). It is closed at 769 ps, and a longer period only adds setup
@@ -118,13 +121,17 @@ at least four cycles after the release. The lane clocks must also run
 for a link reset to finish, because it ends only after all four lane
 domains have acknowledged the flush of their buffers. If the data-link
 partition stops rx_fclk0, rx_fclk1 or tx_clk, ``utp_link_reset_req``
-stays high until that clock runs again.
+stays high until that clock runs again. tx_clk may stop at any time
+outside a reset of its domain. The transmit lanes then hold, and they
+resume when it runs again.
 
 Resets
 ------
 
 Each of the five domains has a separate active-low reset, which may be
-asserted and released at any time and in any order. For power-on, you
+asserted and released at any time and in any order. Hold each reset
+asserted across at least two rising edges of its domain's clock. For
+power-on, you
 assert all five with the clocks running and release them in any order.
 After ``rst_core_n`` is released the block makes a link reset. UTP
 traffic can start once the link reset handshake with the engine has
@@ -287,15 +294,19 @@ interface.
 Expect ``utp_tx_ready`` to fall between segments even with room. After a
 full segment into a CPort that is also transmitting, ready is low for
 about 13 to 19 cycles at 769 ps (15 to 21 at 847 ps) while the lane
-side catches up on that CPort's queue. Over a long run such a CPort
-accepts about 0.74 words per cycle at 769 ps (0.71 at 847 ps), and any
-other CPort one word per cycle.
+side catches up on that CPort's queue. In a burst that fits in its
+256-word queue such a CPort accepts about 0.74 words per cycle at 769 ps
+(0.71 at 847 ps), and any other CPort one word per cycle. Once its queue
+is full, it takes words only as fast as it sends them, at the link rate
+of 0.26 words per cycle at 769 ps (0.29 at 847 ps).
 
 A message that you start must be finished through its word with
 ``utp_tx_last``, even if its CPort is disconnected meanwhile. The block
 discards the rest of such a message up to that word, and without it
 would discard the next message of the CPort as well. The link reset is
 the exception, because it clears the message state on both sides.
+Once CPort k is disconnected, finish a started message without waiting
+for room.
 
 Receive
 ~~~~~~~

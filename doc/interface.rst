@@ -39,11 +39,15 @@ rst_tx_n       in         reset of the tx_clk domain, active low
 rst_hk_n       in         reset of the hk_clk domain, active low
 =============  =========  ==========================================
 
-The clocks are asynchronous to each other. Each reset may be asserted
-and released at any time, independently of the others. Its domain's
-clock must run while it is asserted and for at least four cycles after
-it is released, because every domain takes its reset through its own
-two-stage synchronizer and resets its registers synchronously.
+The clocks are asynchronous to each other. rx_fclk0 and rx_fclk1 both
+come from the peer's transmit clock, so they have the same frequency,
+and their phases differ by at most the lane skew of section
+`Lane alignment`_. Each reset may be asserted and released at any time,
+independently of the others. Hold each reset asserted across at least
+two rising edges of its domain's clock. Its domain's clock must run
+while it is asserted and for at least four cycles after it is released,
+because every domain takes its reset through its own two-stage
+synchronizer and resets its registers synchronously.
 
 UTP transmit interface (engine to link)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,6 +173,8 @@ tx_fclk1       out        1      forwarded clock of lane 1, a copy of tx_clk
 One symbol leaves per tx_clk cycle. Data changes within 70 ps of the
 forwarded clock's rising edge at the pins, and the neighbour captures it
 on the falling edge. The forwarded clocks run whenever tx_clk runs.
+tx_clk may stop at any time outside a reset of its domain. The transmit
+lanes then hold, and they resume when it runs again.
 
 Register port
 ~~~~~~~~~~~~~
@@ -370,7 +376,9 @@ A segment that fails a check is dropped and sets STATUS.rx_dropped (or
 STATUS.credit_error when only the free space was short). A start word
 that arrives before the open segment's last payload word cuts the open
 segment short: it is dropped, and the start word opens the next one. A
-data word outside a segment is discarded. A credit word is applied when
+segment that is cut short, or dropped at a lane disagreement, also sets
+STATUS.rx_dropped. A data word outside a segment is discarded without
+setting a status bit. A credit word is applied when
 its destination device ID equals DEVICE, its destination CPort is below
 ``NUM_CPORTS`` and connected, and its source device and CPort equal that
 CPort's peer;
@@ -584,8 +592,10 @@ engine always offering or always ready), no received word is lost, and
 the lanes do not wait in ordinary traffic. A CPort that takes a word
 from the engine in every cycle while it transmits would ask its memory
 for about 1.29 accesses a cycle at 847 ps and 1.26 at 769 ps. The memory
-gives one, so over a long burst such a CPort accepts about 0.71 words a
-cycle at 847 ps and 0.74 at 769 ps.
+gives one, so in a burst that fits in its 256-word queue such a CPort
+accepts about 0.71 words a cycle at 847 ps and 0.74 at 769 ps. Once the
+queue is full it takes words only as fast as it sends them, at the link
+rate of 0.29 words a cycle at 847 ps and 0.26 at 769 ps.
 
 Core clock period
 -----------------
@@ -704,7 +714,8 @@ and committed segments that it has not delivered are emptied when the
 disconnect takes effect. The engine must itself abandon a message of
 that CPort that it was receiving. Words that arrive for a disconnected CPort are accepted and
 discarded, and set STATUS.tx_dropped. A message whose first word was
-discarded is discarded whole, even if the CPort connects before it ends.
+discarded is discarded whole, even if the CPort connects before it ends,
+and each of its words sets STATUS.tx_dropped.
 Words with a CPort tag at or above ``NUM_CPORTS`` (20, or 16 in the
 derivative) are accepted and discarded, and set STATUS.tag_error. The tag
 is 5 bits wide in every build, so tags 20 to 31 are errors in the
@@ -792,6 +803,8 @@ acknowledge is high, the block lowers ``utp_link_reset_req``; the engine
 then lowers the acknowledge. UTP transfers resume in the cycle after
 both are low. If a domain is reset again before that, the link reset
 goes on until that domain, too, has been flushed.
+``utp_link_reset_req`` does not rise again once it has fallen, and
+STATUS.link_reset is set again.
 
 Registers
 ---------
@@ -801,7 +814,8 @@ Addresses are word addresses on ``reg_addr``. CPort k's registers lie at
 in the 20-CPort block and 0x100 to 0x13F in the derivative. An address
 that the table does not list reads 0 and ignores writes, and so do the
 CPort registers of a CPort at or above ``NUM_CPORTS``. Such a write is
-not refused, so it leaves STATUS.refused as it was.
+not refused, so it leaves STATUS.refused as it was. Bits outside the
+listed fields read 0, and writes to them are ignored.
 
 ===============  ==========  ======  =========================================
 address          name        access  fields
@@ -828,7 +842,9 @@ STATUS bits: 0 link_reset, 1 tag_error, 2 tx_dropped, 3 rx_dropped,
 event in the same cycle as its clearing write leaves it set.
 
 CONFIG reads return bit 24 as connected. A CONFIG write that asks for a
-disconnect changes no other field. A CREDIT write above 256 is refused.
+disconnect changes no other field. A CREDIT write whose 32-bit value is
+above 256 is refused. Writes to the RO registers are ignored and do not
+set STATUS.refused.
 A write of DEVICE while any CPort is connected, of CONFIG with bit 24
 set while the CPort is connected, during a link reset or while LINK bit
 1 is low, and of CREDIT while the CPort is connected or a disconnect is

@@ -148,10 +148,12 @@ leave for the lanes. A buffer that starts at its mark of 12 words
 therefore keeps at least 2, and the lanes do not wait. The catch-up that
 follows refills at most 10 words at a net 0.69 words per cycle, which
 takes about 15 cycles (up to the 6-cycle read latency more), and
-``utp_tx_ready`` is low in those cycles. Over a long run, one CPort that
-is transmitting accepts at most 1 - 0.29 = 0.71 words per cycle
-(about 840 M words/s, still 2.3 times the link rate). A CPort that is
-not transmitting accepts one word per cycle.
+``utp_tx_ready`` is low in those cycles. In a burst that fits in its
+256-word queue, one CPort that is transmitting accepts at most 1 - 0.29
+= 0.71 words per cycle (about 840 M words/s, still 2.3 times the link
+rate). Once its queue is full it accepts words only as fast as it sends
+them, at the link rate of 0.29 words per cycle. A CPort that is not
+transmitting accepts one word per cycle.
 
 A newly granted segment can find its queue held by an ingress segment.
 Its first payload word then reaches the transmit buffer up to 32 + 6 =
@@ -189,8 +191,9 @@ transmit buffer of 16 words, in link time        52 cycles             57 cycles
 words that leave during an ingress segment       10 at most            9 at most
 words left of the mark of 12                     2 at least            3 at least
 transmit catch-up                                about 15 cycles       about 13 cycles
-long-run ingress of a transmitting CPort         0.71 a cycle,         0.74 a cycle,
+ingress of a transmitting CPort, queue filling   0.71 a cycle,         0.74 a cycle,
                                                  840 M words/s         957 M words/s
+ingress of a transmitting CPort, queue full      0.29 a cycle          0.26 a cycle
 header words and launch buffers, in link time    about 32 cycles       about 36 cycles
 link idle per grant behind an ingress segment    about 2 link words    under 1 link word
 lane side writes of a receiving CPort            0.30 a cycle          0.27 a cycle
