@@ -282,7 +282,7 @@ module kamet_mend_cases_tb;
                              symbol_text(code, data, launch_time)));
     end
 
-    // Second symbol due: it must carry 01
+    // Check that a due second symbol carries 01
     if (second_due[lane]) begin
       second_due[lane] = 1'b0;
       if (code == CODE_DATA) begin
@@ -566,14 +566,17 @@ module kamet_mend_cases_tb;
     return $rtoi(NUM_CPORTS * (ENGINE_MESSAGE_WORDS + 6) * 2.0 * LANE_PERIOD_NS);
   endfunction
 
-  // Stop tx_clk a few ns after the reset fell, so that the flush of the
-  // transmit lanes waits for the clock, then start it again
+  // Stop tx_clk just after utp_link_reset_req rises, while the flush
+  // request crosses into the transmit domain, then start it again
   task automatic stop_tx_clock();
     int stopped_ns;
-    #(random.range(0, 9000) * 1ps);
+    realtime rise_time;
+    wait (utp_link_reset_req === 1'b1);
+    rise_time = $realtime;
+    #(random.range(0, 2000) * 1ps);
     tx_clk_on = 1'b0;
     wait (tx_clk_held);
-    phase($sformatf("tx_clk stopped %0.1f ns after the reset fell", $realtime - reset_time));
+    phase($sformatf("tx_clk stopped %0.1f ns after the request rose", $realtime - rise_time));
     stopped_ns = random.range(150, 500);
     #(stopped_ns * 1ns);
     if (utp_link_reset_req !== 1'b1) begin
@@ -583,8 +586,8 @@ module kamet_mend_cases_tb;
     phase($sformatf("tx_clk started again after %0d ns", stopped_ns));
   endtask
 
-  // One round: traffic that keeps both lanes busy, a 30 ns reset of one
-  // domain at a random point, the handshake, and the CPorts connected again
+  // Run one round of traffic that keeps both lanes busy, with a 30 ns reset
+  // of one domain at a random point, the handshake and a new connect
   task automatic reset_round(int round, string domain, bit clock_stop);
     int handshakes;
     int lead_ns;
@@ -596,8 +599,11 @@ module kamet_mend_cases_tb;
     round_cuts = 0;
     reset_time = $realtime;
     reset_name = $sformatf("rst_%s_n", domain);
-    phase($sformatf("round %0d: rst_%s_n low for 30 ns, %0d ns into the traffic%s", round, domain,
-                    lead_ns, clock_stop ? ", tx_clk stopped in the link reset" : ""));
+    phase($sformatf("round %0d: rst_%s_n low for 30 ns, %0d ns into the traffic", round, domain,
+                    lead_ns));
+    if (clock_stop) begin
+      phase("tx_clk to be stopped in the link reset");
+    end
     fork
       begin
         case (domain)
@@ -610,15 +616,20 @@ module kamet_mend_cases_tb;
             model.open_window();
             rst_rx0_n = 1'b0;
           end
-          default: begin
+          "rx1": begin
             model.open_window();
             rst_rx1_n = 1'b0;
+          end
+          default: begin
+            model.open_window();
+            rst_tx_n = 1'b0;
           end
         endcase
         #(RESET_HOLD_PS * 1ps);
         rst_core_n = 1'b1;
         rst_rx0_n = 1'b1;
         rst_rx1_n = 1'b1;
+        rst_tx_n = 1'b1;
       end
       begin
         if (clock_stop) begin
@@ -630,7 +641,7 @@ module kamet_mend_cases_tb;
     phase($sformatf("round %0d: link reset over, request rose at %0.1f ns, %0d cut words", round,
                     request_time, round_cuts));
 
-    // Connect again
+    // Connect the CPorts again
     wait_peer_idle(40);
     if (domain == "core") begin
       check_register(ADDR_INFO);
@@ -670,7 +681,15 @@ module kamet_mend_cases_tb;
       round++;
     end
 
-    // Traffic after the last recovery must arrive whole
+    // Reset the transmit domain itself, which may cut a word only inside
+    // the window of undefined lane values
+    for (int i = 0; i < 2; i++) begin
+      reset_round(round, "tx", 1'b0);
+      cuts = {cuts, $sformatf(" %0d", round_cuts)};
+      round++;
+    end
+
+    // Check that traffic after the last recovery arrives whole
     phase("traffic after the last link reset");
     queue_round_traffic();
     drain(80000);
@@ -693,7 +712,7 @@ module kamet_mend_cases_tb;
   localparam int STREAM_WARMUP_NS = 1500;
   localparam int STREAM_WINDOW_NS = 6000;
 
-  // Delivered rate of the stream, as a share of the link rate
+  // Shortfall of the delivered stream allowed against the link rate
   localparam real STREAM_TOLERANCE = 0.02;
 
   // A backlog of committed segments, then utp_rx_ready held high. Each
@@ -787,7 +806,7 @@ module kamet_mend_cases_tb;
     end
     #(STREAM_WARMUP_NS * 1ns);
 
-    // Count over the window
+    // Count segments and credit words over the window
     ends_before = end_cycle.size();
     sent_before = u_peer.segments_sent;
     for (int k = 0; k < RATE_CPORTS; k++) begin
