@@ -247,6 +247,8 @@ module kamet_mend_cases_tb;
   logic [1:0] first_code[2];
   logic [15:0] first_data[2];
   realtime first_time[2];
+  bit after_idle[2] = '{default: 1'b1};
+  bit first_after_idle[2] = '{default: 1'b0};
   int tx_symbols_checked = 0;
   int tx_words_checked = 0;
   int cut_words = 0;
@@ -291,15 +293,18 @@ module kamet_mend_cases_tb;
       end
       cut_words++;
       round_cuts++;
-      report_error($sformatf("transmit lane %0d word cut: first symbol %s, then %s instead of a second symbol (01); %s fell at %0.1f ns, utp_link_reset_req last rose at %0.1f ns",
+      report_error($sformatf("transmit lane %0d word cut: first symbol %s, then %s instead of a second symbol (01)%s; %s fell at %0.1f ns, utp_link_reset_req last rose at %0.1f ns",
                              lane, symbol_text(first_code[lane], first_data[lane], first_time[lane]),
-                             symbol_text(code, data, launch_time), reset_name, reset_time,
-                             request_time));
+                             symbol_text(code, data, launch_time),
+                             first_after_idle[lane] && first_code[lane] == CODE_DATA ?
+                             ", or a second symbol after idle without its first" : "",
+                             reset_name, reset_time, request_time));
     end
 
     // A data symbol after an idle or a second symbol opens a data word,
     // so a lone second symbol is caught at the symbol after it
     if (code == CODE_IDLE) begin
+      after_idle[lane] = 1'b1;
       if (data != 0) begin
         report_error($sformatf("transmit lane %0d idle symbol carries data %04h at %0.1f ns", lane,
                                data, launch_time));
@@ -307,6 +312,8 @@ module kamet_mend_cases_tb;
       return;
     end
     second_due[lane] = 1'b1;
+    first_after_idle[lane] = after_idle[lane];
+    after_idle[lane] = 1'b0;
     first_code[lane] = code;
     first_data[lane] = data;
     first_time[lane] = launch_time;
