@@ -268,6 +268,7 @@ module kamet_mend_cases_tb;
   endfunction
 
   function automatic void judge_symbol(int lane, logic [1:0] code, logic [15:0] data);
+    string lone;
     if (!tx_lanes_defined || tx_reset_edges == 1 || tx_reset_edges == 2) begin
       second_due[lane] = 1'b0;
       return;
@@ -293,12 +294,14 @@ module kamet_mend_cases_tb;
       end
       cut_words++;
       round_cuts++;
+      lone = "";
+      if (first_after_idle[lane] && first_code[lane] == CODE_DATA) begin
+        lone = ", or a second symbol after idle without its first";
+      end
       report_error($sformatf("transmit lane %0d word cut: first symbol %s, then %s instead of a second symbol (01)%s; %s fell at %0.1f ns, utp_link_reset_req last rose at %0.1f ns",
                              lane, symbol_text(first_code[lane], first_data[lane], first_time[lane]),
-                             symbol_text(code, data, launch_time),
-                             first_after_idle[lane] && first_code[lane] == CODE_DATA ?
-                             ", or a second symbol after idle without its first" : "",
-                             reset_name, reset_time, request_time));
+                             symbol_text(code, data, launch_time), lone, reset_name, reset_time,
+                             request_time));
     end
 
     // A data symbol after an idle or a second symbol opens a data word,
@@ -715,7 +718,6 @@ module kamet_mend_cases_tb;
   localparam int RATE_CPORTS = 4;
   localparam int BACKLOG_SEGMENTS = 12;
   localparam int BACKLOG_WAIT_NS = 3000;
-  localparam int STREAM_SEGMENTS = 300;
   localparam int STREAM_WARMUP_NS = 1500;
   localparam int STREAM_WINDOW_NS = 6000;
 
@@ -724,7 +726,7 @@ module kamet_mend_cases_tb;
 
   // A backlog of committed segments, then utp_rx_ready held high. Each
   // segment must follow the one before within its own time on the link.
-  task automatic backlog_step(int first, int cports, int bytes);
+  task automatic backlog_step(int first, int cports, int bytes, int count);
     int words;
     int cycles;
     int slow;
@@ -735,11 +737,11 @@ module kamet_mend_cases_tb;
     string trace;
     words = payload_words(bytes);
     bound = (words + 2) * link_word_cycles();
-    phase($sformatf("%0d segments of %0d bytes over CPorts %0d to %0d, utp_rx_ready low", BACKLOG_SEGMENTS,
+    phase($sformatf("%0d segments of %0d bytes over CPorts %0d to %0d, utp_rx_ready low", count,
                     bytes, first, first + cports - 1));
     u_engine.ready_percent = 0;
     core_cycles(4);
-    for (int i = 0; i < BACKLOG_SEGMENTS; i++) begin
+    for (int i = 0; i < count; i++) begin
       u_peer.send(new_message(first + i % cports, bytes, 1'b0));
     end
     #(BACKLOG_WAIT_NS * 1ns);
@@ -752,13 +754,13 @@ module kamet_mend_cases_tb;
     @(negedge clk_core);
     u_engine.ready_percent = 100;
     cycles = 0;
-    while (end_cycle.size() < BACKLOG_SEGMENTS && cycles < 4000) begin
+    while (end_cycle.size() < count && cycles < 8000) begin
       core_cycles(1);
       cycles++;
     end
-    if (end_cycle.size() < BACKLOG_SEGMENTS) begin
-      report_error($sformatf("%0d of %0d segments delivered in %0d cycles", end_cycle.size(),
-                             BACKLOG_SEGMENTS, cycles));
+    if (end_cycle.size() < count) begin
+      report_error($sformatf("%0d of %0d segments delivered in %0d cycles", end_cycle.size(), count,
+                             cycles));
       return;
     end
 
@@ -767,9 +769,11 @@ module kamet_mend_cases_tb;
     trace = "";
     slow = 0;
     worst = 0;
-    for (int i = 0; i < BACKLOG_SEGMENTS; i++) begin
+    for (int i = 0; i < count; i++) begin
       cycles = i == 0 ? end_cycle[0] - ready_cycle + 1 : end_cycle[i] - end_cycle[i - 1];
-      trace = {trace, $sformatf(" %0d", cycles)};
+      if (i < BACKLOG_SEGMENTS) begin
+        trace = {trace, $sformatf(" %0d", cycles)};
+      end
       if (cycles > bound) begin
         slow++;
       end
@@ -778,14 +782,17 @@ module kamet_mend_cases_tb;
         worst_index = i;
       end
     end
-    mean = real'(end_cycle[BACKLOG_SEGMENTS - 1] - end_cycle[0]) / (BACKLOG_SEGMENTS - 1);
-    phase($sformatf("cycles per segment:%s", trace));
+    mean = real'(end_cycle[count - 1] - end_cycle[0]) / (count - 1);
+    if (count > BACKLOG_SEGMENTS) begin
+      trace = {trace, " ..."};
+    end
+    phase($sformatf("cycles per segment:%s, at most %0d", trace, worst));
     phase($sformatf("%0d-byte segments: %0.1f cycles each after the first, %0.1f segments/us; the link: %0.2f cycles, %0.1f segments/us",
                     bytes, mean, 1000.0 / (mean * core_period_ns), bound, 1000.0 / (bound * core_period_ns)));
-    $display("FIGURE segment_cycles_b%0d_cports%0d %0.1f", bytes, cports, mean);
+    $display("FIGURE segment_cycles_b%0d_cports%0d_n%0d %0.1f", bytes, cports, count, mean);
     if (slow != 0) begin
       report_error($sformatf("%0d of %0d %0d-byte segments took longer than the link's %0.2f cycles (%0d link words of %0.2f cycles), the longest %0d cycles (segment %0d, CPort %0d)",
-                             slow, BACKLOG_SEGMENTS, bytes, bound, words + 2, link_word_cycles(), worst,
+                             slow, count, bytes, bound, words + 2, link_word_cycles(), worst,
                              worst_index, end_cport[worst_index]));
     end
     drain(20000);
@@ -793,30 +800,33 @@ module kamet_mend_cases_tb;
 
   // One-word segments from the peer as fast as its credit allows, with the
   // engine always ready
-  task automatic stream_step();
+  task automatic stream_step(int first, int cports);
     int ends_before;
     int sent_before;
-    int credit_before[RATE_CPORTS];
+    int credit_before[MAX_CPORTS];
     int delivered;
     int sent;
+    int segments;
     real link_rate;
     real rate;
     real sent_rate;
     link_rate = 1000.0 / (3 * 2.0 * LANE_PERIOD_NS);
-    phase($sformatf("one-word segments back to back on CPorts 0 to %0d, utp_rx_ready high", RATE_CPORTS - 1));
+    phase($sformatf("one-word segments back to back on CPorts %0d to %0d, utp_rx_ready high", first,
+                    first + cports - 1));
     u_engine.ready_percent = 100;
     watch_segments(1);
-    for (int i = 0; i < STREAM_SEGMENTS; i++) begin
-      for (int k = 0; k < RATE_CPORTS; k++) begin
-        u_peer.send(new_message(k, 8, 1'b0));
-      end
+
+    // Queue more than the warm-up and the window can carry
+    segments = $rtoi(link_rate * (STREAM_WARMUP_NS + STREAM_WINDOW_NS) / 1000.0) + 100;
+    for (int i = 0; i < segments; i++) begin
+      u_peer.send(new_message(first + i % cports, 8, 1'b0));
     end
     #(STREAM_WARMUP_NS * 1ns);
 
     // Count segments and credit words over the window
     ends_before = end_cycle.size();
     sent_before = u_peer.segments_sent;
-    for (int k = 0; k < RATE_CPORTS; k++) begin
+    for (int k = first; k < first + cports; k++) begin
       credit_before[k] = u_peer.credit_seen[k];
     end
     #(STREAM_WINDOW_NS * 1ns);
@@ -827,22 +837,22 @@ module kamet_mend_cases_tb;
     phase($sformatf("over %0d ns: %0d segments delivered, %0.1f segments/us (%0.1f cycles each); the peer sent %0.1f segments/us; the link carries %0.1f",
                     STREAM_WINDOW_NS, delivered, rate, 1000.0 / (rate * core_period_ns), sent_rate,
                     link_rate));
-    $display("FIGURE stream_segments_per_us %0.1f", rate);
-    if (u_peer.outbox[0].size() == 0) begin
+    $display("FIGURE stream_segments_per_us_cports%0d %0.1f", cports, rate);
+    if (u_peer.outbox[first].size() == 0) begin
       report_error("the peer ran out of segments inside the window");
     end
     if (rate < link_rate * (1.0 - STREAM_TOLERANCE)) begin
-      report_error($sformatf("one-word segments delivered at %0.1f segments/us, below the link rate of %0.1f less %0.0f%% (%0.1f)",
-                             rate, link_rate, 100.0 * STREAM_TOLERANCE,
+      report_error($sformatf("one-word segments on %0d CPorts delivered at %0.1f segments/us, below the link rate of %0.1f less %0.0f%% (%0.1f)",
+                             cports, rate, link_rate, 100.0 * STREAM_TOLERANCE,
                              link_rate * (1.0 - STREAM_TOLERANCE)));
     end
-    for (int k = 0; k < RATE_CPORTS; k++) begin
+    for (int k = first; k < first + cports; k++) begin
       if (u_peer.credit_seen[k] == credit_before[k]) begin
         report_error($sformatf("no credit word from CPort %0d inside the window", k));
       end
     end
     drain(60000);
-    check_cports(0, RATE_CPORTS - 1);
+    check_cports(first, first + cports - 1);
   endtask
 
   task automatic case_rx_segment_rate();
@@ -853,12 +863,16 @@ module kamet_mend_cases_tb;
       connect(k, BUFFER_WORDS);
     end
     phase($sformatf("clk_core %0.3f ns, a link word is %0.2f cycles", core_period_ns, link_word_cycles()));
-    backlog_step(0, RATE_CPORTS, 8);
-    backlog_step(2, 1, 8);
+    backlog_step(0, RATE_CPORTS, 8, BACKLOG_SEGMENTS);
+    backlog_step(2, 1, 8, BACKLOG_SEGMENTS);
     foreach (sizes[i]) begin
-      backlog_step(0, RATE_CPORTS, sizes[i]);
+      backlog_step(0, RATE_CPORTS, sizes[i], BACKLOG_SEGMENTS);
     end
-    stream_step();
+
+    // Fill one CPort's whole buffer, 128 one-word segments of 2 words each
+    backlog_step(1, 1, 8, BUFFER_WORDS / segment_cost(8));
+    stream_step(0, RATE_CPORTS);
+    stream_step(3, 1);
   endtask
 
   // Run the case named by the plusargs
