@@ -724,6 +724,13 @@ module kamet_mend_cases_tb;
   // Shortfall of the delivered stream allowed against the link rate
   localparam real STREAM_TOLERANCE = 0.02;
 
+  function automatic string cport_text(int first, int cports);
+    if (cports == 1) begin
+      return $sformatf("CPort %0d", first);
+    end
+    return $sformatf("CPorts %0d to %0d", first, first + cports - 1);
+  endfunction
+
   // A backlog of committed segments, then utp_rx_ready held high. Each
   // segment must follow the one before within its own time on the link.
   task automatic backlog_step(int first, int cports, int bytes, int count);
@@ -737,8 +744,8 @@ module kamet_mend_cases_tb;
     string trace;
     words = payload_words(bytes);
     bound = (words + 2) * link_word_cycles();
-    phase($sformatf("%0d segments of %0d bytes over CPorts %0d to %0d, utp_rx_ready low", count,
-                    bytes, first, first + cports - 1));
+    phase($sformatf("%0d segments of %0d bytes to %s, utp_rx_ready low", count, bytes,
+                    cport_text(first, cports)));
     u_engine.ready_percent = 0;
     core_cycles(4);
     for (int i = 0; i < count; i++) begin
@@ -811,8 +818,8 @@ module kamet_mend_cases_tb;
     real rate;
     real sent_rate;
     link_rate = 1000.0 / (3 * 2.0 * LANE_PERIOD_NS);
-    phase($sformatf("one-word segments back to back on CPorts %0d to %0d, utp_rx_ready high", first,
-                    first + cports - 1));
+    phase($sformatf("one-word segments back to back to %s, utp_rx_ready high",
+                    cport_text(first, cports)));
     u_engine.ready_percent = 100;
     watch_segments(1);
 
@@ -842,8 +849,8 @@ module kamet_mend_cases_tb;
       report_error("the peer ran out of segments inside the window");
     end
     if (rate < link_rate * (1.0 - STREAM_TOLERANCE)) begin
-      report_error($sformatf("one-word segments on %0d CPorts delivered at %0.1f segments/us, below the link rate of %0.1f less %0.0f%% (%0.1f)",
-                             cports, rate, link_rate, 100.0 * STREAM_TOLERANCE,
+      report_error($sformatf("one-word segments to %s delivered at %0.1f segments/us, below the link rate of %0.1f less %0.0f%% (%0.1f)",
+                             cport_text(first, cports), rate, link_rate, 100.0 * STREAM_TOLERANCE,
                              link_rate * (1.0 - STREAM_TOLERANCE)));
     end
     for (int k = first; k < first + cports; k++) begin
