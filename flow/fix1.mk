@@ -26,3 +26,42 @@ $(FIX1_DESIGN): $(FIX1_STAMP) $(ECO1_DESIGN)
 
 .PHONY: fix1-source
 fix1-source: $(FIX1_DESIGN)
+
+# Fix 1 case runs
+# Each run must pass on the fix 1 copy and fail on the release 1.1 copy,
+# whose transmit pacer cuts a word at a flush and whose egress spends 20
+# cycles between segments. They run at release 2.3's settings, at 6 CPorts
+# and 847 ps, and at the derivative's 16 CPorts.
+FIX_CASE_RUNS := "+case=tx_word_whole +seed=1" "+case=tx_word_whole +seed=2" "+case=rx_segment_rate +seed=1"
+FIX_CASE_SETTINGS := "--define KAMET_CORE_PERIOD_PS=769 --define KAMET_SRAM_CLOCK_GATES=1" \
+  "--define KAMET_NUM_CPORTS=6" \
+  "--define KAMET_CORE_PERIOD_PS=769 --define KAMET_SRAM_CLOCK_GATES=1 --define KAMET_NUM_CPORTS=16"
+
+.PHONY: fix-cases fix-cases-bad
+fix-cases: $(FIX1_STAMP)
+	status=0; \
+	for setting in $(FIX_CASE_SETTINGS); do \
+	  tests/run_mend_cases.sh --tree build/fix1/source $$setting $(FIX_CASE_RUNS) || status=1; \
+	done; \
+	exit $$status
+
+# Each run must end with the bench's own failure verdict: a run that fails
+# to build, stops at the watchdog or ends without a verdict fails this
+# target as well.
+fix-cases-bad: $(ECO1_STAMP)
+	status=0; setting_index=0; \
+	for setting in $(FIX_CASE_SETTINGS); do \
+	  setting_index=$$((setting_index + 1)); \
+	  for run in $(FIX_CASE_RUNS); do \
+	    folder=build/fix_cases_bad/setting$$setting_index; \
+	    log=$$folder/$$(echo "$$run" | sed 's/+//g; s/ /,/g').log; \
+	    rm -f $$log; \
+	    BENCH_BUILD=$$folder tests/run_mend_cases.sh --tree build/eco1/source $$setting "$$run" || true; \
+	    if grep -Eq '^BENCH FAIL [0-9]+ errors' $$log 2>/dev/null; then \
+	      echo "fix case run $$run with $$setting fails on the release 1.1 sources, as it must"; \
+	    else \
+	      echo "fix case run $$run with $$setting did not end with a failure verdict on the release 1.1 sources"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status

@@ -126,3 +126,20 @@ plusargs = [
   "+case=restart_pause +seed=2",
   "+case=restart_pause +seed=3",
 ]
+
+# Fix 1 bench: whole words on the transmit lanes through resets and a
+# stopped tx_clk, and the egress's segment rate against the link's
+[[extra_bench]]
+top = "kamet_mend_cases_tb"
+files = [
+  "build/fix1/source/tb/fakeram_256x64.sv", "build/fix1/source/model/kamet_ntl_pkg.sv",
+  "build/fix1/source/model/kamet_ntl_model.sv", "build/fix1/source/tb/kamet_tb_pkg.sv",
+  "build/fix1/source/tb/kamet_engine.sv", "build/fix1/source/tb/kamet_link_peer.sv",
+  "build/fix1/source/tb/kamet_reg_driver.sv", "build/fix1/source/tb/kamet_forward_check.sv",
+  "tb/kamet_mend_cases_tb.sv",
+]
+plusargs = [
+  "+case=tx_word_whole +seed=1",
+  "+case=tx_word_whole +seed=2",
+  "+case=rx_segment_rate +seed=1",
+]

@@ -26,32 +26,6 @@ step() {
   fi
 }
 
-# Run one step whose one listed miss, a line of its log that the pattern
-# matches, is counted apart from passes and failures
-listed=0
-listed_steps=()
-step_listed() {
-  local name=$1 pattern=$2
-  shift 2
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "ci: $name: $*"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
-  elif grep -Eq "$pattern" "$log"; then
-    listed=$((listed + 1))
-    listed_steps+=("$name")
-    echo "ci: $name ended as its listed miss in $((SECONDS - start)) s, not a pass:"
-    grep -E "$pattern" "$log"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of $log:"
-    tail -25 "$log"
-  fi
-}
-
 # Run steps in the background, one after another in a lane of their own,
 # beside the steps that follow; each step's verdict is counted by
 # finish_background at the end. A lane runs the words of each step through
@@ -99,18 +73,22 @@ rm -f build/ci/*.status
 
 # Make the patched copy of the sources and every grade's design description
 # first, since the benches in the background read them
-step sources bash -c "make --no-print-directory GRADE=1180 eco1-source && \
-  for grade in 1300 1300_spare c16; do make --no-print-directory GRADE=\$grade grade-source || exit 1; done"
+step sources bash -c "make --no-print-directory GRADE=1180 eco1-source fix1-source && \
+  for grade in 1300 1300_spare 1300_fix c16; do make --no-print-directory GRADE=\$grade grade-source || exit 1; done"
 
 # Check the sources, the testbenches, their coverage and their mutants of
-# releases 1.0, 1.1 (ECO 1), 2.0, 2.2 and 3.0 (the 16-CPort derivative), in
-# two lanes beside the flows. Release 2.1's sources and benches are release
-# 2.2's, whose spare cells are made in the layout.
+# releases 1.0, 1.1 (ECO 1), 2.0, 2.2, 2.3 and 3.0 (the 16-CPort
+# derivative), in three lanes beside the flows. Release 2.1's sources and
+# benches are release 2.2's, whose spare cells are made in the layout. The
+# fix 1 cases must also fail on release 2.2's sources, which have both
+# faults that they check.
 only="--only lock,design,bench,coverage,mutants"
 lane "bench=signoff run signoff/kamet_ntl.toml $only --out build/signoff/ci-bench" \
-  "eco-bench=signoff run signoff/kamet_ntl_eco1.toml $only --out build/signoff/ci-eco-bench" \
-  "grade-bench=signoff run signoff/kamet_ntl_1300.toml $only --out build/signoff/ci-grade-bench"
-lane "spare-bench=signoff run signoff/kamet_ntl_1300_spare.toml $only --out build/signoff/ci-spare-bench" \
+  "eco-bench=signoff run signoff/kamet_ntl_eco1.toml $only --out build/signoff/ci-eco-bench"
+lane "grade-bench=signoff run signoff/kamet_ntl_1300.toml $only --out build/signoff/ci-grade-bench" \
+  "spare-bench=signoff run signoff/kamet_ntl_1300_spare.toml $only --out build/signoff/ci-spare-bench" \
+  "fix-cases-bad=make --no-print-directory fix-cases-bad"
+lane "fix-bench=signoff run signoff/kamet_ntl_1300_fix.toml $only --out build/signoff/ci-fix-bench" \
   "c16-bench=signoff run signoff/kamet_ntl_c16.toml $only --out build/signoff/ci-c16-bench"
 
 # Run the flow at full size and its checks, and prove its last netlist
@@ -126,27 +104,16 @@ step_background equivalence-bad make equivalence-bad
 # equal to the patched RTL
 step eco make eco1-ci
 
-# Run release 2.2's flow with the spare cells through detailed routing
-# with its checks, and prove its routed netlist equal to its RTL. Release
-# 2.1's flow differs only by the spares and 2.0's by the SRAM clock gates
-# and stacks, so for time they are left to make signoff-2.1 and
-# signoff-2.0 (the README says so). The checks' bad inputs ran on release
-# 1.0's layout above, with the same scripts, so they are not repeated here.
-step spare-flow make GRADE=1300_spare place-check route-check
-step spare-equivalence make GRADE=1300_spare equivalence
-
-# Rehearse the metal-only ECO on the routed design of that flow and check
-# that it moved no cell
-step rehearsal bash -c "make --no-print-directory rehearsal-ci-build && make --no-print-directory def-changes-bad eco-patch-bad"
-
-# Prove the rehearsal's netlist equal to the patched RTL. That proof is a
-# listed miss when both of its runs end with no answer (exit 2), as nine
-# runs on this netlist did on 2026-12-24 while three earlier runs of the
-# same files passed (run record "Equivalence proofs and CI runs"): it is
-# then counted apart, never as a pass. A difference (exit 1), a refusal or
-# any other failure of the step fails CI.
-step_listed rehearsal-equivalence "^equivalence: FAIL, exit 2 after [0-9]+ s in run 2 of at most 2 " \
-  make --no-print-directory rehearsal-equivalence
+# Run release 2.3's flow with the spare cells through detailed routing
+# with its checks, and prove its routed netlist equal to its RTL. Releases
+# 2.0 to 2.2 run the same flow scripts on other sources and settings (2.2
+# differs only by its sources, 2.1 by the spares, 2.0 by the SRAM clock
+# gates and stacks), so for time they are left to their sign-off targets
+# (the README says so). The checks' bad inputs ran on release 1.0's layout
+# above, with the same scripts, so they are not repeated here. Release
+# 2.2's metal-only ECO rehearsal is left to make rehearsal-signoff as well.
+step fix-flow make GRADE=1300_fix place-check route-check
+step fix-equivalence make GRADE=1300_fix equivalence
 
 # Run the 16-CPort derivative's flow through detailed routing with its
 # checks, and prove its routed netlist equal to its RTL
@@ -155,6 +122,5 @@ step c16-equivalence make GRADE=c16 equivalence
 
 finish_background
 echo "ci: failed steps: ${failures[*]:-none}"
-echo "ci: steps that ended as their listed miss: ${listed_steps[*]:-none}"
-echo "$passed passed, $failed failed, $listed listed misses"
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
