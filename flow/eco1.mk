@@ -11,13 +11,17 @@ ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_test.patch
 
 # Patched copy of the sources
 # The RTL, the reference model and the testbench are copied as they stand
-# and patched there, so the release 1.0 files never change.
+# and patched there, so the release 1.0 files never change. The patched
+# files are then copied into place by content, so that a file whose
+# content is unchanged keeps its date and nothing made from it is redone.
 ECO1_STAMP := $(ECO1_SOURCE)/patched.txt
 $(ECO1_STAMP): $(SOURCE_RTL_FILES) $(wildcard model/*.sv tb/*.sv tb/*.svh) $(ECO1_PATCHES) design.json
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl model tb design.json $(ECO1_SOURCE)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
+	rm -rf $(ECO1)/fresh
+	mkdir -p $(ECO1)/fresh $(ECO1_SOURCE)
+	cp -r rtl model tb design.json $(ECO1)/fresh/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1)/fresh -p1 --no-backup-if-mismatch < $$patch; done
+	rsync -r --checksum --delete --exclude patched.txt $(ECO1)/fresh/ $(ECO1_SOURCE)/
+	rm -rf $(ECO1)/fresh
 	sha256sum $(ECO1_PATCHES) > $@
 
 # Design description of the copy, for its sign-off
@@ -34,8 +38,9 @@ eco1-source: $(ECO1_DESIGN)
 # Synthesis of the copy: the equivalence reference of the ECO, and the
 # logic that the change needs by synthesis
 ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(SOURCE_RTL_FILES))
+$(ECO1_RTL_FILES): $(ECO1_STAMP) ;
 eco1-synth: $(ECO1_NETLIST)
-$(ECO1_NETLIST): $(ECO1_STAMP) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(ECO1_NETLIST): $(ECO1_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	mkdir -p $(ECO1_SYNTH)
 	SYNTH_TOP=$(TOP) \
 	SYNTH_FILES="$(ECO1_RTL_FILES)" \

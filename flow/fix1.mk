@@ -3,7 +3,8 @@
 
 # The fixes are a patch on a copy of the release 1.1 sources, so that the
 # sources of releases 1.0 to 2.2 never change. Releases 2.3 (1300_fix) and
-# 3.0 (c16) build this copy.
+# 3.0 (c16) build this copy. As for the release 1.1 copy, files are copied
+# into place by content.
 FIX1         := $(CURDIR)/build/fix1
 FIX1_SOURCE  := $(FIX1)/source
 FIX1_PATCHES := eco/fix1_rtl.patch
@@ -11,10 +12,12 @@ FIX1_STAMP   := $(FIX1_SOURCE)/patched.txt
 FIX1_DESIGN  := $(FIX1)/design.json
 
 $(FIX1_STAMP): $(ECO1_STAMP) $(FIX1_PATCHES)
-	rm -rf $(FIX1_SOURCE)
-	mkdir -p $(FIX1_SOURCE)
-	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/model $(ECO1_SOURCE)/tb $(FIX1_SOURCE)/
-	for patch in $(FIX1_PATCHES); do patch -d $(FIX1_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
+	rm -rf $(FIX1)/fresh
+	mkdir -p $(FIX1)/fresh $(FIX1_SOURCE)
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/model $(ECO1_SOURCE)/tb $(FIX1)/fresh/
+	for patch in $(FIX1_PATCHES); do patch -d $(FIX1)/fresh -p1 --no-backup-if-mismatch < $$patch; done
+	rsync -r --checksum --delete --exclude patched.txt $(FIX1)/fresh/ $(FIX1_SOURCE)/
+	rm -rf $(FIX1)/fresh
 	sha256sum $(FIX1_PATCHES) > $@
 
 # Design description of the copy: release 1.1's, with its files moved

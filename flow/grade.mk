@@ -14,9 +14,10 @@ GRADE_DESIGN := $(CURDIR)/build/grade$(if $(filter-out 1180,$(GRADE)),$(GRADE),$
 
 GRADE_SOURCE_STAMP = $(if $(filter fix1,$(GRADE_SOURCES)),$(FIX1_STAMP),$(ECO1_STAMP))
 
+# The netlist follows the copy's RTL files, which change date only when
+# their content changes
 ifneq ($(GRADE),1180)
 $(RTL_FILES): $(GRADE_SOURCE_STAMP) ;
-$(NETLIST): $(GRADE_SOURCE_STAMP)
 place-check: $(GRADE_DESIGN)
 endif
 
