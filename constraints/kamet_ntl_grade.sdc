@@ -14,7 +14,10 @@
 #   spare_islands                spare islands in all, 0 for none, and of
 #   spare_cover_islands          them those placed where function cells lie
 #                                farthest from an island
-#   utilization                  target utilization of the outline in %
+#   utilization                  target utilization of the outline in %,
+#                                and for a frozen outline the fill of the
+#                                grade's netlist, which the floorplan check
+#                                holds to within half a point
 #   outline                      frozen core in rows and sites, or empty
 #                                while the outline is solved from the netlist
 #   sources                      RTL source set: rtl (release 1.0), eco1
@@ -54,11 +57,11 @@ set kamet_grades {
         sources eco1}
     1300_fix {core_period 769 crossing_bound 769 scan_share 0.4422 flow_scan_en_share 0.0
         cports 20 sram_gates 1 settings {1300 1300_lp 1300_spare} spare_islands 39 spare_cover_islands 6
-        utilization 63 outline {436 9056}
+        utilization 64 outline {436 9056}
         sources fix1}
     c16 {core_period 769 crossing_bound 769 scan_share 0.4422 flow_scan_en_share 0.0
         cports 16 sram_gates 1 settings {1300 1300_lp 1300_spare} spare_islands 33 spare_cover_islands 6
-        utilization 63 outline {396 8153}
+        utilization 64 outline {396 8153}
         sources fix1}
 }
 if {![dict exists $kamet_grades $kamet_grade]} {

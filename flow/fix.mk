@@ -34,3 +34,9 @@ signoff-2.3: release-2.2-def
 	$(MAKE) --no-print-directory GRADE=$(GRADE_2_3) own-checks || status=1; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE_2_3) EQUIV_STAGE=6_final equivalence || status=1; \
 	exit $$status
+
+# Hand-off views of release 2.3 from its final results (make handoff-2.2
+# gives release 2.2's)
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_3) handoff-views HANDOFF=$(CURDIR)/build/handoff

@@ -35,7 +35,7 @@ signoff-2.1: release-2.0-def
 	exit $$status
 
 # Hand-off views of release 2.1 from its final results (make handoff gives
-# release 2.2's)
+# release 2.3's)
 .PHONY: handoff-2.1
 handoff-2.1:
 	$(MAKE) --no-print-directory GRADE=$(GRADE_2_1) handoff-views HANDOFF=$(CURDIR)/build/handoff_2_1

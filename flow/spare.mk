@@ -91,11 +91,11 @@ signoff-2.2: release-2.1-def
 	$(MAKE) --no-print-directory GRADE=$(GRADE_2_2) EQUIV_STAGE=6_final equivalence || status=1; \
 	exit $$status
 
-# Hand-off views of release 2.2 from its final results (make handoff-2.1
-# gives release 2.1's)
-.PHONY: handoff
-handoff:
-	$(MAKE) --no-print-directory GRADE=$(GRADE_2_2) handoff-views HANDOFF=$(CURDIR)/build/handoff
+# Hand-off views of release 2.2 from its final results (make handoff
+# gives release 2.3's)
+.PHONY: handoff-2.2
+handoff-2.2:
+	$(MAKE) --no-print-directory GRADE=$(GRADE_2_2) handoff-views HANDOFF=$(CURDIR)/build/handoff_2_2
 
 # Metal-only ECO stage, rehearsed on the test change
 # The patch is computed from the final netlist of release 2.2 and the
