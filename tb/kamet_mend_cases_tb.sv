@@ -882,6 +882,137 @@ module kamet_mend_cases_tb;
     stream_step(3, 1);
   endtask
 
+  // Receive valid gaps
+
+  localparam int GAP_FULL_SEGMENTS = 48;
+  localparam int GAP_SHORT_SEGMENTS = 200;
+
+  // Segment boundaries left out while the stream starts
+  localparam int GAP_WARMUP_SEGMENTS = 2;
+
+  // Runs of utp_rx_valid low between segments, and inside them
+  bit gap_watch = 1'b0;
+  int gap_words = 1;
+  int gap_open_words = 0;
+  bit gap_between = 1'b0;
+  int gap_run = 0;
+  int gap_segments = 0;
+  int gap_inner_cycles = 0;
+  int gap_inner_runs = 0;
+  int gap_lengths[$];
+
+  always @(posedge clk_core) begin
+    if (gap_watch) begin
+      if (utp_rx_valid === 1'b1 && utp_rx_ready === 1'b1) begin
+
+        // Close the run before this word
+        if (gap_between && gap_segments > GAP_WARMUP_SEGMENTS) begin
+          gap_lengths.push_back(gap_run);
+        end else if (gap_open_words > 0 && gap_run > 0) begin
+          gap_inner_cycles += gap_run;
+          gap_inner_runs++;
+        end
+        gap_between = 1'b0;
+        gap_run = 0;
+
+        // Count the word into its segment
+        gap_open_words++;
+        if (gap_open_words == gap_words) begin
+          gap_open_words = 0;
+          gap_segments++;
+          gap_between = 1'b1;
+        end
+      end else if (utp_rx_valid !== 1'b1 && (gap_between || gap_open_words > 0)) begin
+        gap_run++;
+      end
+    end
+  end
+
+  function automatic void watch_gaps(int words);
+    gap_watch = 1'b1;
+    gap_words = words;
+    gap_open_words = 0;
+    gap_between = 1'b0;
+    gap_run = 0;
+    gap_segments = 0;
+    gap_inner_cycles = 0;
+    gap_inner_runs = 0;
+    gap_lengths.delete();
+  endfunction
+
+  // Send segments back to back with utp_rx_ready high and report the gaps
+  // in utp_rx_valid between them
+  task automatic gap_step(string label, int first, int cports, int bytes, int count);
+    int words;
+    int cycles;
+    int gaps;
+    int longest;
+    int total;
+    real link_gap;
+    real mean;
+    real share;
+    words = payload_words(bytes);
+    link_gap = (words + 2) * link_word_cycles() - words;
+    phase($sformatf("%0d segments of %0d bytes back to back to %s, utp_rx_ready high", count,
+                    bytes, cport_text(first, cports)));
+    watch_gaps(words);
+    for (int i = 0; i < count; i++) begin
+      u_peer.send(new_message(first + i % cports, bytes, 1'b0));
+    end
+
+    // Wait for every segment
+    cycles = 0;
+    while (gap_segments < count && cycles < 200 * count) begin
+      core_cycles(1);
+      cycles++;
+    end
+    gap_watch = 1'b0;
+    if (gap_segments < count) begin
+      report_error($sformatf("%0d of %0d segments delivered in %0d cycles", gap_segments, count,
+                             cycles));
+    end
+
+    // Summarize the runs, zero-length ones counted as no gap
+    gaps = 0;
+    longest = 0;
+    total = 0;
+    foreach (gap_lengths[i]) begin
+      if (gap_lengths[i] > 0) begin
+        gaps++;
+        total += gap_lengths[i];
+      end
+      if (gap_lengths[i] > longest) begin
+        longest = gap_lengths[i];
+      end
+    end
+    mean = gaps == 0 ? 0.0 : real'(total) / gaps;
+    share = gap_lengths.size() == 0 ? 0.0 : 100.0 * gaps / gap_lengths.size();
+    phase($sformatf("%0d boundaries measured: %0d gaps, at most %0d cycles, %0.1f on average; the link leaves %0.1f cycles between segments",
+                    gap_lengths.size(), gaps, longest, mean, link_gap));
+    phase($sformatf("utp_rx_valid low inside segments for %0d cycles in %0d runs", gap_inner_cycles,
+                    gap_inner_runs));
+    $display("FIGURE rx_gap_max_%s %0d", label, longest);
+    $display("FIGURE rx_gap_mean_%s %0.1f", label, mean);
+    $display("FIGURE rx_gap_percent_%s %0.1f", label, share);
+    $display("FIGURE rx_gap_link_%s %0.1f", label, link_gap);
+    $display("FIGURE rx_inner_low_cycles_%s %0d", label, gap_inner_cycles);
+    drain(60000);
+    check_cports(first, first + cports - 1);
+  endtask
+
+  task automatic case_rx_valid_gaps();
+    bring_up();
+    u_engine.ready_percent = 100;
+    write_register(ADDR_DEVICE, 32'(OWN_DEVICE));
+    for (int k = 0; k < RATE_CPORTS; k++) begin
+      connect(k, BUFFER_WORDS);
+    end
+    phase($sformatf("clk_core %0.3f ns, a link word is %0.2f cycles", core_period_ns, link_word_cycles()));
+    gap_step("b256_cports1", 0, 1, 256, GAP_FULL_SEGMENTS);
+    gap_step("b256_cports4", 0, RATE_CPORTS, 256, GAP_FULL_SEGMENTS);
+    gap_step("b8_cports1", 2, 1, 8, GAP_SHORT_SEGMENTS);
+  endtask
+
   // Run the case named by the plusargs
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -900,6 +1031,7 @@ module kamet_mend_cases_tb;
     case (case_name)
       "tx_word_whole": case_tx_word_whole();
       "rx_segment_rate": case_rx_segment_rate();
+      "rx_valid_gaps": case_rx_valid_gaps();
       default: report_error($sformatf("no case named %s", case_name));
     endcase
     $display("%0d segments out, %0d segments in, %0d register accesses", model.tx_segments,
