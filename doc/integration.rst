@@ -315,9 +315,14 @@ A received segment arrives whole, without another CPort's words between
 its words, and the segments of one CPort arrive in order. Messages of
 different CPorts interleave at segment boundaries, so you must
 reassemble per CPort, using ``utp_rx_last`` for the end of a message.
-You may hold ``utp_rx_ready`` low at any time. ``utp_rx_valid`` also
-falls for about 14 cycles at 769 ps (16 at 847 ps) after a segment when
-received words for the same CPort wait to be written into its buffer.
+You may hold ``utp_rx_ready`` low at any time. With ``utp_rx_ready``
+held high, ``utp_rx_valid`` stays high through each segment and falls
+between segments only for the time that the link takes to bring the
+next one (about 89 cycles after a full segment at 769 ps, 10 after a
+one-word segment). When segments are already waiting, for example after
+``utp_rx_ready`` was low, a segment whose CPort has received words
+waiting to be written into its buffer starts after them, in the
+bank_conflict run up to 17 cycles later at 847 ps.
 
 Link reset handshake
 ~~~~~~~~~~~~~~~~~~~~

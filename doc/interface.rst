@@ -174,7 +174,9 @@ One symbol leaves per tx_clk cycle. Data changes within 70 ps of the
 forwarded clock's rising edge at the pins, and the neighbour captures it
 on the falling edge. The forwarded clocks run whenever tx_clk runs.
 tx_clk may stop at any time outside a reset of its domain. The transmit
-lanes then hold, and they resume when it runs again.
+lanes then hold, and they resume when it runs again. A word that has
+started on the lanes always ends with its second symbols, also when a
+link reset flushes the launch buffers.
 
 Register port
 ~~~~~~~~~~~~~
@@ -582,9 +584,11 @@ same for both memory kinds.
   least 12 words or the segment's reads are all issued.
   ``utp_tx_ready`` is low in those cycles. An ingress segment is 32
   words counted from the start of a message, or the rest of the message.
-- The egress starts no segment while the reassembly write buffer (24
-  words) holds more than 12 words, whichever memory they are for.
-  ``utp_rx_valid`` is low in those cycles.
+- The egress reads no segment's descriptor or first payload word while
+  the reassembly write buffer (24 words) holds more than 12 words,
+  whichever memory they are for, or while the buffer's oldest word is
+  for that segment's memory. ``utp_rx_valid`` falls in those cycles once
+  the words already read have been taken.
 
 With these rules every full segment crosses the UTP interface in at
 most 34 clk_core cycles from its first payload word to its last (the
@@ -659,12 +663,11 @@ UTP segment, do not depend on the period.
      - at most 9 words leave and 3 stay. The catch-up takes about 13
        cycles.
    * - reassembly write buffer, 24 words with a mark of 12
-     - the words that arrive during an egress segment of up to 33 cycles
-       must fit
-     - 11 words arrive, 23 entries at most. Draining takes about 16
-       cycles.
-     - 10 words arrive, 22 entries at most. Draining takes about 14
-       cycles.
+     - the words that arrive while an egress segment holds its memory,
+       up to 34 cycles and one more for the oldest word's check, must
+       fit
+     - 11 words arrive, 24 entries at most
+     - 10 words arrive, 23 entries at most
    * - launch buffers, 8 entries with one kept for credit words
      - the refill round trip, about 6 core and 4 lane cycles, must stay
        within the link time that the entries hold
@@ -698,8 +701,8 @@ next connect.
 A write of CONFIG with bit 24 clear while the CPort is connected asks
 for a disconnect. The CPort is not granted again. The disconnect takes
 effect at the next segment boundary, once no granted segment of the
-CPort is still being read from its queue and the egress is not
-delivering a segment of the CPort. Then, in one cycle:
+CPort is still being read from its queue and the egress has delivered
+every segment of the CPort that it has picked. Then, in one cycle:
 
 - the CPort is disconnected, and both credit counters are 0,
 - its transmit queue and message ends are emptied,
@@ -709,9 +712,9 @@ delivering a segment of the CPort. Then, in one cycle:
   of that message (up to and including the word with last) is accepted
   and discarded.
 
-The egress starts no segment of a CPort whose disconnect is pending,
-and committed segments that it has not delivered are emptied when the
-disconnect takes effect. The engine must itself abandon a message of
+The egress picks no further segment of a CPort whose disconnect is
+pending, and committed segments that it has not picked are emptied when
+the disconnect takes effect. The engine must itself abandon a message of
 that CPort that it was receiving. Words that arrive for a disconnected CPort are accepted and
 discarded, and set STATUS.tx_dropped. A message whose first word was
 discarded is discarded whole, even if the CPort connects before it ends,
@@ -741,8 +744,9 @@ neither path holds the CPort. You can see that cycle at
    * - the arbiter, with the CPort eligible for a grant
      - one cycle later, or as in the last row when the CPort is granted
        in that cycle
-   * - the egress, delivering a segment whose last word the engine
-       takes in cycle n
+   * - the egress, delivering the segments of the CPort that it has
+       picked, the last word of the last of which the engine takes in
+       cycle n
      - cycle n + 2
    * - segmentation, reading a granted segment whose last queue read is
        issued in cycle n
@@ -855,14 +859,14 @@ device, peer CPort and class and leaves it disconnected.
 16-CPort derivative
 -------------------
 
-Release 3.0 is release 2.2 built with ``NUM_CPORTS`` = 16. Its link
+Release 3.0 is release 2.3 built with ``NUM_CPORTS`` = 16. Its link
 format, credit rules, timing rules and register fields are those of
-release 2.2 at the 769 ps core clock, and every rule above holds with N
+release 2.3 at the 769 ps core clock, and every rule above holds with N
 read as 16. What you see differently at the ports and registers is
 listed below.
 
 ===============================  ======================  ======================
-item                             release 2.2             release 3.0
+item                             release 2.3             release 3.0
 ===============================  ======================  ======================
 ``NUM_CPORTS``                   20                      16
 ``utp_tx_room``                  20 bits                 16 bits
@@ -898,8 +902,11 @@ two apart from INFO. Release 2.1 is release 2.0 with a clock gate for
 each SRAM, which opens only in the cycles in which the SRAM is accessed;
 nothing changes at the ports or in the registers, so it reads 0x02 as
 well. Release 2.2 adds spare cells for metal-only changes and reads 0x02
-too. Release 3.0 is release 2.2 with 16 CPorts (`16-CPort derivative`_).
-It reads 0x02 in bits 15:8 and 16 in bits 4:0.
+too. Release 2.3 finishes a word on the transmit lanes at a link reset
+and delivers received segments without a pause between them, with the
+same registers, so it reads 0x02 as well. Release 3.0 is release 2.3
+with 16 CPorts (`16-CPort derivative`_). It reads 0x02 in bits 15:8 and
+16 in bits 4:0.
 
 ========  ============  =================================================
 release   INFO 15:8     difference from the release before
@@ -913,6 +920,10 @@ release   INFO 15:8     difference from the release before
 2.1       0x02          none at the ports: a clock gate for each SRAM
                         (power recovery)
 2.2       0x02          none at the ports: spare cells in the base layers
+2.3       0x02          a word on the transmit lanes ends with its second
+                        symbols at a link reset (`Transmit lanes`_); the
+                        egress reads ahead, so segments of every size leave
+                        at least at the link rate (`Bank conflicts`_)
 3.0       0x02          ``NUM_CPORTS`` = 16: ``utp_tx_room`` is 16 bits,
                         tags 16 to 31 are errors, INFO bits 4:0 read 16
                         and the registers of CPorts 16 to 19 read 0

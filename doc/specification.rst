@@ -165,11 +165,21 @@ queued.
 
 On the receive side the lane side writes 33 words per segment
 (descriptor and payload), 0.30 writes per cycle, through a 24-word write
-buffer with a mark of 12. An egress segment holds the bank for at most
-33 cycles, during which at most 11 words arrive for that CPort. The
-buffer therefore reaches at most 23 of its 24 entries, and no received
-word is lost. Draining the 11 words takes about 16 cycles at a net 0.69
-words per cycle, and ``utp_rx_valid`` is low in those cycles.
+buffer with a mark of 12. The egress reads the descriptors of up to
+three picked segments while it reads another segment's payload, so with
+the engine always ready it moves one word a cycle across segment
+boundaries and drains segments of every size faster than the link
+brings them: a one-word segment takes about 3.3 cycles when segments of
+four CPorts wait and 9 cycles when one CPort's do, against 9.72 cycles
+of link time at 847 ps (run record "Fix 1"). A segment starts neither
+its descriptor read nor its payload while the write buffer holds more
+than 12 words or while the buffer's oldest word, seen a cycle late, is
+for the same memory. A segment then holds its bank for at most 34
+cycles, during which at most 11 words arrive for that CPort. Counting a
+start that the late check of the oldest word lets slip by a cycle, the
+buffer reaches at most 24 of its 24 entries, and no received word is
+lost. Words that wait for a memory are written before the next segment
+of that memory starts.
 
 A stall of the engine inside a segment gives its cycles to the lane
 side, so a stall can only help the buffers. A full segment needs 32
@@ -198,8 +208,7 @@ header words and launch buffers, in link time    about 32 cycles       about 36 
 link idle per grant behind an ingress segment    about 2 link words    under 1 link word
 lane side writes of a receiving CPort            0.30 a cycle          0.27 a cycle
 words that arrive during an egress segment       11 at most            10 at most
-reassembly write buffer at its fullest           23 of 24 entries      22 of 24 entries
-receive drain                                    about 16 cycles       about 14 cycles
+reassembly write buffer at its fullest           24 of 24 entries      23 of 24 entries
 ===============================================  ====================  ====================
 
 Credit
@@ -1123,3 +1132,21 @@ link_reset      link reset handshake and messages cut by it
 
 Each reset run also makes a register access and a UTP transfer in the
 first cycle after the reset ends.
+
+Releases 2.3 and 3.0 also run the fix 1 bench (``tb/kamet_mend_cases_tb.sv``,
+run by ``tests/run_mend_cases.sh``, selected with ``+case=NAME``), which
+takes the core period and the CPort count from the build's defines.
+
+===============  ==================================================================
+run              checks
+===============  ==================================================================
+tx_word_whole    every first symbol on each transmit lane is followed by its second
+                 symbol, through 30 ns resets of rst_rx0_n, rst_rx1_n and
+                 rst_core_n in mid-traffic on every CPort, tx_clk stopped during a
+                 link reset, and rst_tx_n outside the window that the interface
+                 specification allows after it
+rx_segment_rate  committed segments of 8, 24, 64 and 256 bytes on four CPorts
+                 and on one leave within (n + 2) link words each with the engine
+                 always ready, and back-to-back one-word segments are delivered
+                 at the link rate less 2%
+===============  ==================================================================

@@ -92,8 +92,8 @@ own_device                   8      DEVICE register
 ===========================  =====  ======================================
 
 Inputs to the configuration: ``tx_busy[k]`` (a granted segment of CPort
-k is still being read from its queue), ``rx_busy[k]`` (the egress is
-delivering a segment of CPort k), the read-only values
+k is still being read from its queue), ``rx_busy[k]`` (the egress has
+picked a segment of CPort k and not yet returned it), the read-only values
 ``peer_credit[k]``, ``return_credit[k]``, ``queue_words[k]`` and
 ``buffer_words[k]`` (9 bits each), ``lanes_aligned``, ``link_hold``,
 ``link_clear``, and one-cycle event pulses ``event_tag_error``,
@@ -179,6 +179,23 @@ hold is high and starts counting its restart gap only once the hold is
 low, because the capture buffers also read empty while their flushes
 hold them.
 
+The egress (``kamet_utp_egress``) reads ahead. It keeps a pick pointer
+for each CPort, the start of the CPort's next segment, which moves to a
+segment's end when that segment's descriptor returns. A CPort is picked
+in round-robin order while its commit pointer from the reassembly
+differs from its pick pointer and no descriptor of it is outstanding,
+so a CPort's next segment is picked before the one before it has been
+delivered. Up to three picked segments wait in a queue, and their
+descriptors are read while another segment's payload is read, with at
+most two descriptor reads between the payload reads of one segment to
+keep the 34-cycle bound. Each payload read writes a tag into the skid
+buffer (CPort, byte count, end of message, and the segment's cost and
+end pointer), and the tag travels with its word through the output
+register. The cost is returned when the engine takes a segment's last
+word. A segment reads neither its descriptor nor its first payload word
+while the write buffer holds more than 12 words or while the write
+buffer's oldest word, sampled a cycle late, is for the same memory.
+
 Lane and crossing units
 -----------------------
 
@@ -219,8 +236,9 @@ The launch pair, the pacer and the two forwarded-clock buffers sit in
 ``launch_room_one`` means at least two free entries in both FIFOs and
 ``launch_room_two`` at least three, each one more when a write is made
 in the same cycle. The pacer decides at the word boundary and pops both
-FIFOs with the second symbol, and a flush in mid-word sends idle on both
-lanes. The idle run of the capture unit is counted on the pins even
+FIFOs with the second symbol. A word once started always sends its
+second symbol, even when a flush clears the FIFOs' valid flags in
+between, so the lanes stop at a word boundary. The idle run of the capture unit is counted on the pins even
 while the lane flushes, and a lane reset clears it.
 
 The register port's hk side drops a request at an hk reset, and a new
