@@ -31,6 +31,22 @@ kamet_ntl_1300,setup_slack_ns,0.02807
 kamet_ntl_1300,synth_cells,51871
 kamet_ntl_1300,timed_endpoints,69798
 kamet_ntl_1300,wire_length_um,686310
+kamet_ntl_1300_fix,bench_credit_return_cycles,7
+kamet_ntl_1300_fix,bench_segment_cycles,33
+kamet_ntl_1300_fix,bench_tx_lane_busy_pct,100
+kamet_ntl_1300_fix,cell_area_um2,11084.4
+kamet_ntl_1300_fix,core_area_um2,57567.9
+kamet_ntl_1300_fix,die_area_um2,60207.7
+kamet_ntl_1300_fix,excepted_endpoints,952
+kamet_ntl_1300_fix,exceptions,8
+kamet_ntl_1300_fix,hold_slack_ns,0.013681
+kamet_ntl_1300_fix,max_delays_ns,0.769
+kamet_ntl_1300_fix,period_ns,0.769
+kamet_ntl_1300_fix,power_mw,125.058
+kamet_ntl_1300_fix,setup_slack_ns,0.030531
+kamet_ntl_1300_fix,synth_cells,56263
+kamet_ntl_1300_fix,timed_endpoints,72286
+kamet_ntl_1300_fix,wire_length_um,726653
 kamet_ntl_1300_lp,bench_credit_return_cycles,7
 kamet_ntl_1300_lp,bench_segment_cycles,32
 kamet_ntl_1300_lp,bench_tx_lane_busy_pct,100
@@ -80,21 +96,21 @@ kamet_ntl_1300_spare_rehearsal,synth_cells,51950
 kamet_ntl_1300_spare_rehearsal,timed_endpoints,70038
 kamet_ntl_1300_spare_rehearsal,wire_length_um,695747
 kamet_ntl_c16,bench_credit_return_cycles,7
-kamet_ntl_c16,bench_segment_cycles,32
+kamet_ntl_c16,bench_segment_cycles,33
 kamet_ntl_c16,bench_tx_lane_busy_pct,100
-kamet_ntl_c16,cell_area_um2,9187.83
+kamet_ntl_c16,cell_area_um2,9644.55
 kamet_ntl_c16,core_area_um2,47072.8
 kamet_ntl_c16,die_area_um2,49455.3
 kamet_ntl_c16,excepted_endpoints,952
 kamet_ntl_c16,exceptions,8
-kamet_ntl_c16,hold_slack_ns,0.011073
+kamet_ntl_c16,hold_slack_ns,0.014127
 kamet_ntl_c16,max_delays_ns,0.769
 kamet_ntl_c16,period_ns,0.769
-kamet_ntl_c16,power_mw,100.889
-kamet_ntl_c16,setup_slack_ns,0.018847
-kamet_ntl_c16,synth_cells,44678
-kamet_ntl_c16,timed_endpoints,61302
-kamet_ntl_c16,wire_length_um,575214
+kamet_ntl_c16,power_mw,102.415
+kamet_ntl_c16,setup_slack_ns,0.010598
+kamet_ntl_c16,synth_cells,47035
+kamet_ntl_c16,timed_endpoints,63394
+kamet_ntl_c16,wire_length_um,591586
 kamet_ntl_eco1,bench_credit_return_cycles,7
 kamet_ntl_eco1,bench_segment_cycles,32
 kamet_ntl_eco1,bench_tx_lane_busy_pct,100

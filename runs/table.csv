@@ -52,3 +52,5 @@ place_c16_d5379de,derivative_c16.rst,placement,16,-65.9,,,,,,
 pass1_c16_b14e536,derivative_c16.rst,signoff,16,20.7,0.0,11.0,0,0,9164.9,54547
 pass2_c16_d5379de,derivative_c16.rst,signoff,16,21.8,0.0,13.0,0,0,9273.8,55275
 pass3_c16_4f49a5d,derivative_c16.rst,signoff,16,18.8,0.0,11.1,0,0,9187.8,54971
+fix1_c16_5842f30,fix1.rst,signoff,16,10.6,0.0,14.1,1,0,9644.6,58551
+fix1_2_3_5842f30,fix1.rst,signoff,20,30.5,0.0,13.7,0,0,11084.4,69228
