@@ -903,8 +903,9 @@ The derivative is the entry ``c16`` of the grade table
 period, crossing bound, scan port share, SRAM clock gates and flow
 settings, with 16 CPorts, 33 spare islands and no frozen outline yet.
 The make targets build it with ``GRADE=c16`` under ``build/gradec16``.
-Like releases 2.0 to 2.2, it is built from release 1.1's sources, here
-with the defines ``KAMET_CORE_PERIOD_PS`` = 769,
+Like release 2.3, it is built from the fix 1 sources (release 1.1's
+with the transmit word and egress fixes), here with the defines
+``KAMET_CORE_PERIOD_PS`` = 769,
 ``KAMET_SRAM_CLOCK_GATES`` = 1 and ``KAMET_NUM_CPORTS`` = 16. The top's
 ``NUM_CPORTS`` takes its default from the last of these, so the RTL
 needs no change for the derivative.
@@ -913,7 +914,8 @@ Its sign-off holds it to release 2.1's clocks, modes and port budgets
 and to the targets of section Sign-off targets, with two limits of its
 own. The block may hold at most 106,000 cells, twice the planned 53,000
 placed cells at 16 CPorts. Its first full pass placed 54,443 function
-cells and 528 spares, 2.7% over the plan. Power at the workload must stay at or below
+cells and 528 spares, 2.7% over the plan, and its pass on the fix 1
+sources 58,021 function cells and the same spares (run record "Fix 1"). Power at the workload must stay at or below
 120 mW with the IR allowance, which is release 2.1's 150 mW scaled by
 32 of 40 SRAMs. The allowance is then 32 x 2.21 = 70.7 mW.
 
@@ -996,7 +998,8 @@ In core coordinates the M9 pairs start at 1.664 um and the M8 pairs lie
 at 47.2 and 58.0 um from the core's lower edge. The floorplan check
 counts the stacks of every rail in every pin channel. With this grid
 the first full pass dropped 1.54% on VDD and 1.63% on VSS (run record
-"16-CPort derivative, first full pass").
+"16-CPort derivative, first full pass"), and the pass on the fix 1
+sources 1.68% and 1.45%.
 
 Clocking and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,9 @@ includes the derivative's limits unchanged. This record covers its first
 synthesis, placement and three passes to GDS on 2026-12-24 and 25,
 each with a whole sign-off run. Every run used the pinned 8 threads.
 The third pass (flow files of 4f49a5d) is the one the figures below come
-from, unless a line says otherwise.
+from, unless a line says otherwise. The derivative was laid out again on
+the fix 1 sources; that pass, which is its present layout, is in the run
+record "Fix 1".
 
 .. image:: ../doc/layout_c16.png
    :width: 100%
