@@ -11,26 +11,29 @@ outline and pins of its own (section 16-CPort derivative).
 This page covers what the chip must provide around the block, what it
 gets with the hand-off, and what was not checked.
 
-``make handoff`` writes the views of release 2.2, release 2.1 with 624
-spare cells in its base layers for metal-only ECOs. Release 2.2 keeps
-every port, pin, pin order, the outline and the supply straps of release
-2.1, and so of releases 1.0 to 2.0: the sign-off's ``frozen`` check
-compares its ports, pins, pin order and outline with release 2.1's final
-DEF and finds no change, as release 2.1's did against release 2.0's. A
-chip floorplanned with any earlier release takes release 2.2 unchanged,
-and the pin orders for both neighbours in the pin order document hold
-for all five releases. Release 2.2's function at the ports is release
-2.1's, so it reads INFO 15:8 as 0x02. Its sign-off build passed every
-check (``runs/spare_cells.rst``), and its hand-off views were written
-from that build and read back (``make handoff``: clock-to-output of
-clk_core 467.1 ps at SS and 273.3 ps at FF, of tx_clk 174.7 and 98.5 ps,
-of hk_clk 218.9 and 109.3 ps). Its release run from a clean checkout is
-not made yet, so release 2.1 stays the released block until then; the
-figures below this section are release 2.1's release run, which
-release 2.2's sign-off build repeats within the differences listed in
-the README. ``make handoff-2.1``, ``make handoff-2.0``, ``make
-handoff-1.1`` and ``make handoff-1.0`` write the views of the earlier
-releases.
+``make handoff`` writes the views of release 2.3, release 2.2 on the
+fix 1 sources: a word that has started on the transmit lanes ends with
+its second symbols at a link reset, and the egress reads ahead, so that
+received segments of every size leave at least at the link rate
+(interface specification, Revisions). Release 2.3 keeps every port,
+pin, pin order, the outline and the supply straps of release 2.2, and so
+of releases 1.0 to 2.1: the sign-off's ``frozen`` check compares its
+ports, pins, pin order and outline with release 2.2's final DEF and
+finds no change. A chip floorplanned with any earlier release takes
+release 2.3 unchanged, and the pin orders for both neighbours in the
+pin order document hold for all six releases. Its registers are release
+2.2's, so it reads INFO 15:8 as 0x02. Its sign-off build passed every
+check (run record "Fix 1"), and its hand-off views were written from
+that build and read back (``make handoff``: clock-to-output of
+clk_core 476.4 ps at SS and 278.2 ps at FF, of tx_clk 155.6 and 89.0 ps,
+of hk_clk 235.7 and 115.2 ps). No release
+run from a clean checkout has been made for it, so release 2.2 stays the
+released block until then, with the two faults that the fix 1 sources
+mend. The figures below this section are release 2.1's release run
+unless a line says otherwise; release 2.3's own are in the README and
+the run record. ``make handoff-2.2``, ``make handoff-2.1``, ``make
+handoff-2.0``, ``make handoff-1.1`` and ``make handoff-1.0`` write the
+views of the earlier releases.
 
 The spares stand in 39 islands of 16 cells (two INVx2, two BUFx2, one
 HB1xp67, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x2,
@@ -532,7 +535,7 @@ lane reports                         all four present and passing
 16-CPort derivative
 -------------------
 
-Release 3.0 is release 2.2 built with ``NUM_CPORTS`` = 16 and 32 SRAMs,
+Release 3.0 is release 2.3 built with ``NUM_CPORTS`` = 16 and 32 SRAMs,
 for a chip that needs 16 CPorts. Its clocks, resets, port budgets,
 engine obligations and register programming are those of the sections
 above. Its outline, pins and supply straps are its own, and it has no
@@ -572,8 +575,9 @@ difference in section 16-CPort derivative.
 
 The M9 supply straps of the derivative repeat every 11.722 um, not every
 10.588 um, so the strap table of section Power does not apply to it. No
-measured figure on this page is the derivative's. Its layout figures are
-in the run record "16-CPort derivative, first full pass".
+measured figure on this page is the derivative's. Its present layout,
+on the fix 1 sources, is in the run record "Fix 1", and its first passes
+in "16-CPort derivative, first full pass".
 
 Runs
 ----
