@@ -204,3 +204,21 @@ The derivative's flow took 791 s and its proof 21 s, the bench lanes
 301 to 964 s a step, and the wrong-register proof 1,249 s beside them.
 No idle rehearsal was made, so whether CI meets the aim of about 75
 minutes on an idle machine is not shown.
+
+CI with the fix 1 sources
+-------------------------
+
+From commit d33410e, CI runs the benches of releases 2.3 and 3.0 on the
+fix 1 sources in a third lane, with ``make fix-cases-bad``, which needs
+each of the fix 1 bench's nine runs to fail on release 2.2's sources.
+Release 2.3's flow and proof take the place of release 2.2's, and the
+ECO rehearsal and its proof leave CI, since they run on release 2.2's
+layout (they last ran in CI at 909094b). With no step left that can end
+as a listed miss, the final line is "N passed, M failed". A rehearsal
+at b969a83 in a clean clone with an empty HOME ended with "16 passed, 0
+failed" in 81.9 min (2026-12-25 11:27 to 12:49 UTC), beside the whole
+sign-off runs of both releases. Release 1.0's flow step took 2,332 s,
+2.3's 1,188 s and 3.0's 1,060 s; the bench lanes took 364 to 1,417 s a
+step and the wrong-register proof 1,198 s (it ended with exit 2, no
+answer, which the step takes as the failure it must show). No
+idle rehearsal was made.
