@@ -26,10 +26,10 @@ pin order document hold for all six releases. Its registers are release
 check (run record "Fix 1"), and its hand-off views were written from
 that build and read back (``make handoff``: clock-to-output of
 clk_core 476.4 ps at SS and 278.2 ps at FF, of tx_clk 155.6 and 89.0 ps,
-of hk_clk 235.7 and 115.2 ps). No release
-run from a clean checkout has been made for it, so release 2.2 stays the
-released block until then, with the two faults that the fix 1 sources
-mend. The figures below this section are release 2.1's release run
+of hk_clk 235.7 and 115.2 ps). Its release run from a clean checkout of
+commit 56edc3e rebuilt the same final DEF and passed its release bars
+(``runs/release_2_3.rst``), so release 2.3 replaces release 2.2, whose
+two faults the fix 1 sources mend. The figures below this section are release 2.1's release run
 unless a line says otherwise; release 2.3's own are in the README and
 the run record. ``make handoff-2.2``, ``make handoff-2.1``, ``make
 handoff-2.0``, ``make handoff-1.1`` and ``make handoff-1.0`` write the

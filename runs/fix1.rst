@@ -196,5 +196,6 @@ What was not run
 - Releases 1.0 to 2.2 were not rebuilt to GDS after the source copies
   became copies by content; their synthesized netlists were compared
   for 1.0, 2.0 and the ECO 1 reference only.
-- No release run from a clean checkout was made for release 2.3 or
-  3.0, and no hand-off views of 3.0 were written.
+- No release run from a clean checkout was made for release 3.0, and
+  no hand-off views of it were written. Release 2.3's release run is in
+  the run record "Release 2.3".
