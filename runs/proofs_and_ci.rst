@@ -220,5 +220,9 @@ failed" in 81.9 min (2026-12-25 11:27 to 12:49 UTC), beside the whole
 sign-off runs of both releases. Release 1.0's flow step took 2,332 s,
 2.3's 1,188 s and 3.0's 1,060 s; the bench lanes took 364 to 1,417 s a
 step and the wrong-register proof 1,198 s (it ended with exit 2, no
-answer, which the step takes as the failure it must show). No
-idle rehearsal was made.
+answer, which the step takes as the failure it must show). A second
+rehearsal at a926c30, alone on the machine, ended with "16 passed, 0
+failed" in 54.4 min (14:36 to 15:31 UTC): release 1.0's flow step took
+1,449 s, 2.3's 834 s, 3.0's 674 s, the bench lanes 277 to 854 s a step
+and the wrong-register proof 991 s. That is under the earlier mark of
+about 75 minutes and over the aim of 30.
