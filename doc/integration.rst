@@ -319,8 +319,9 @@ its words, and the segments of one CPort arrive in order. Messages of
 different CPorts interleave at segment boundaries, so you must
 reassemble per CPort, using ``utp_rx_last`` for the end of a message.
 You may hold ``utp_rx_ready`` low at any time. With ``utp_rx_ready``
-held high, ``utp_rx_valid`` stays high through each segment and falls
-between segments only for the time that the link takes to bring the
+held high, ``utp_rx_valid`` can fall for up to two cycles inside a
+segment, while the egress reads the descriptors of the segments that
+follow, and it falls between segments only for the time that the link takes to bring the
 next one (about 89 cycles after a full segment at 769 ps, 10 after a
 one-word segment). When segments are already waiting, for example after
 ``utp_rx_ready`` was low, a segment whose CPort has received words

@@ -168,7 +168,8 @@ On the receive side the lane side writes 33 words per segment
 buffer with a mark of 12. The egress reads the descriptors of up to
 three picked segments while it reads another segment's payload, so with
 the engine always ready it moves one word a cycle across segment
-boundaries and drains segments of every size faster than the link
+boundaries, except for up to two cycles inside a segment for those
+descriptor reads, and drains segments of every size faster than the link
 brings them: a one-word segment takes about 3.3 cycles when segments of
 four CPorts wait and 9 cycles when one CPort's do, against 9.72 cycles
 of link time at 847 ps (run record "Fix 1"). A segment starts neither
