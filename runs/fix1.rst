@@ -178,9 +178,20 @@ The bench figures are segment_cycles, tx_lane_busy_pct and
 credit_return_cycles (limits 34, 95 and 8). Two of the 30 mutants are
 caught only by the second bench, so the design's own bench alone takes
 28 (93.3%, limit 85%). The derivative's control mutant 102 survives as
-before. Release 2.3's VDD drop rose from 1.20% to 2.11%, at an SRAM
-clock gate's feed buffer in the south row (147.3, 14.9 um); its cause
-was not looked into, and it stays within the 3% limit. Without the 40
+before. Release 2.3's VDD drop rose from 1.20% to 2.11%, within the 3%
+limit. Its cause, read from the VDD voltage map of the 12:11 UTC run
+(its ir folder) and from the final DEFs of releases 2.2 and 2.3: the
+worst nodes lie at the west ends of two row pieces about 6.7 um long
+between SRAMs, x 147.0 to 153.7 um at y 14.85 um (13.3 mV at 147.2 um)
+and x 104.7 to 111.4 um at y 106.11 um (11.7 mV). On each, the rail's
+voltage rises steadily to the east end (by 9.8 and 8.8 mV), so each piece
+is fed from that end alone. In release 2.3 the clock tree put large
+clk_core buffers at those west ends (BUFx12f and BUFx8 on the first
+piece; BUFx10, BUFx5 and BUFx2 on the second), each beside an SRAM
+clock gate's feed buffer, where release 2.2 had only bank-row flops
+there and one BUFx12 leaf buffer near the second piece's east end. 59
+of the map's 181,639 nodes drop more than 1%. Release 2.2's own map
+was not read again. Without the 40
 SRAMs' IR allowance of 88.4 mW, release 2.3 draws about 36.7 mW at the
 workload, by difference, against 34.0 mW for release 2.2 by part.
 
